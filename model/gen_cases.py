@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+"""Generates the test cases in tests/cases (stimulus and expected outputs) through cdm_model."""
+
+import argparse
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import cdm_model as cdm  # noqa: E402
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+DEFAULT_OUTPUT = REPOSITORY / "tests" / "cases"
+
+# Geometry in 1/16 pixel
+SUBPIXEL = 16
+RAMP = 2 * SUBPIXEL
+
+# Vertical bars fill columns 0 to 63 above row 56 for orient 0 sites, and horizontal bars
+# fill columns 64 to 119 for orient 1 sites. The rest is flat in both images, without
+# noise, so that sites placed there report no_edge.
+VERTICAL_COLUMNS = 64
+VERTICAL_ROWS = 56
+HORIZONTAL_COLUMNS = (64, 120)
+
+# Levels
+REFERENCE_DARK, REFERENCE_BRIGHT = 40, 200
+CAPTURED_DARK, CAPTURED_BRIGHT = 48, 188
+NOISE = 3
+EDGE_SHIFT = SUBPIXEL // 2
+
+TOLERANCE_PIXELS = 2
+MISS_PIXELS = 6
+
+
+# Line images
+
+def bar_layout(rng, length):
+    """Bars along one axis as (left, right) edges in 1/16 pixel."""
+    bars = []
+    position = rng.randint(2, 6) * SUBPIXEL
+    while True:
+        width = rng.randint(4 * SUBPIXEL, 10 * SUBPIXEL)
+        if position + width > (length - 2) * SUBPIXEL:
+            return bars
+        bars.append((position, position + width))
+        position += width + rng.randint(6 * SUBPIXEL, 12 * SUBPIXEL)
+
+
+def coverage(bars, pixel):
+    """Share of a pixel covered by bars with a linear blur, scaled by RAMP**2."""
+    centre = pixel * SUBPIXEL + SUBPIXEL // 2
+    total = 0
+    for left, right in bars:
+        rise = min(max(centre - left + RAMP // 2, 0), RAMP)
+        fall = min(max(right - centre + RAMP // 2, 0), RAMP)
+        total += rise * fall
+    return total
+
+
+def level(dark, bright, share):
+    return dark + (bright - dark) * share // (RAMP * RAMP)
+
+
+class LineTile:
+    """A reference tile of vertical and horizontal bars and its captured image."""
+
+    def __init__(self, rng):
+        self.vertical = bar_layout(rng, VERTICAL_COLUMNS)
+        self.horizontal = bar_layout(rng, cdm.TILE_ROWS)
+        self.vertical_captured = [self.shifted(rng, bar) for bar in self.vertical]
+        self.horizontal_captured = [self.shifted(rng, bar) for bar in self.horizontal]
+        self.reference = self.render(self.vertical, self.horizontal,
+                                     REFERENCE_DARK, REFERENCE_BRIGHT, None)
+        self.captured = self.render(self.vertical_captured, self.horizontal_captured,
+                                    CAPTURED_DARK, CAPTURED_BRIGHT, rng)
+
+    @staticmethod
+    def shifted(rng, bar):
+        left, right = bar
+        return left + rng.randint(-EDGE_SHIFT, EDGE_SHIFT), right + rng.randint(-EDGE_SHIFT, EDGE_SHIFT)
+
+    @staticmethod
+    def render(vertical, horizontal, dark, bright, rng):
+        across = [level(dark, bright, coverage(vertical, x)) for x in range(VERTICAL_COLUMNS)]
+        down = [level(dark, bright, coverage(horizontal, y)) for y in range(cdm.TILE_ROWS)]
+        image = []
+        for y in range(cdm.TILE_ROWS):
+            row = []
+            for x in range(cdm.TILE_COLUMNS):
+                if x < VERTICAL_COLUMNS and y < VERTICAL_ROWS:
+                    value = across[x]
+                elif HORIZONTAL_COLUMNS[0] <= x < HORIZONTAL_COLUMNS[1]:
+                    value = down[y]
+                else:
+                    row.append(dark)
+                    continue
+                if rng is not None:
+                    value = min(255, max(0, value + rng.randint(-NOISE, NOISE)))
+                row.append(value)
+            image.append(row)
+        return image
+
+    def beats(self):
+        return cdm.image_beats(self.captured, self.reference)
+
+
+# Site placement
+
+def window_starts(bar):
+    """Window origins (in blocks) that put the bar's edges well inside both edge ranges."""
+    left, right = bar
+    starts = []
+    for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
+        start = 2 * origin * SUBPIXEL
+        if (start + 6 * SUBPIXEL <= left <= start + 14 * SUBPIXEL
+                and start + 17 * SUBPIXEL + SUBPIXEL // 2 <= right <= start + 26 * SUBPIXEL):
+            starts.append(origin)
+    return starts
+
+
+def result_units(subpixels, scale):
+    return (subpixels * 4 * scale) >> 8
+
+
+def bar_site(rng, tile, orient, field, scale, miss=False):
+    bars = tile.vertical if orient == 0 else tile.horizontal
+    bar = rng.choice([bar for bar in bars if window_starts(bar)])
+    origin = rng.choice(window_starts(bar))
+    if orient == 0:
+        bx, by = origin, rng.randrange(VERTICAL_ROWS // 2)
+    else:
+        bx, by = rng.randrange(HORIZONTAL_COLUMNS[0] // 2, HORIZONTAL_COLUMNS[1] // 2), origin
+    nominal = result_units(bar[1] - bar[0], scale)
+    if miss:
+        nominal += result_units(MISS_PIXELS * SUBPIXEL, scale)
+    tolerance = result_units(TOLERANCE_PIXELS * SUBPIXEL, scale)
+    return cdm.Site(bx, by, orient, field, nominal, tolerance)
+
+
+def flat_site(rng, orient, field, scale):
+    if orient == 0:
+        bx, by = rng.randrange(cdm.BLOCK_COLUMNS // 4 + 1), rng.randrange(VERTICAL_ROWS // 2, cdm.BLOCK_ROWS)
+    else:
+        bx, by = rng.randrange(HORIZONTAL_COLUMNS[1] // 2, cdm.BLOCK_COLUMNS), rng.randrange(17)
+    return cdm.Site(bx, by, orient, field, result_units(6 * SUBPIXEL, scale),
+                    result_units(TOLERANCE_PIXELS * SUBPIXEL, scale))
+
+
+def outside_site(rng, field):
+    if rng.randrange(2):
+        return cdm.Site(rng.randrange(49, 64), rng.randrange(32), 0, field, 0, 0)
+    return cdm.Site(rng.randrange(64), rng.randrange(17, 32), 1, field, 0, 0)
+
+
+def site_list(rng, tile, count, fields, scale, misses=0, flats=0, outsides=0, orient=None):
+    """A list of ``count`` sites with the special ones at random places."""
+    kinds = ["miss"] * misses + ["flat"] * flats + ["outside"] * outsides
+    kinds += ["bar"] * (count - len(kinds))
+    rng.shuffle(kinds)
+    sites = []
+    for kind in kinds:
+        site_orient = rng.randrange(2) if orient is None else orient
+        field = rng.choice(fields)
+        if kind == "flat":
+            sites.append(flat_site(rng, site_orient, field, scale))
+        elif kind == "outside":
+            sites.append(outside_site(rng, field))
+        else:
+            sites.append(bar_site(rng, tile, site_orient, field, scale, miss=kind == "miss"))
+    return sites
+
+
+# Streams
+
+def pixel_stream(beats, marker=cdm.BEATS_PER_TILE - 1):
+    return [(int(index == marker), data) for index, data in enumerate(beats[:marker + 1])]
+
+
+def site_stream(sites, nulls=()):
+    """Descriptors with null descriptors inserted before the given list positions."""
+    stream = []
+    for index, site in enumerate(sites):
+        if index in nulls:
+            stream.append(cdm.encode_site(cdm.Site(0, 0, 0, 0, 0, 0, null=1)))
+        stream.append(cdm.encode_site(site))
+    if not stream:
+        stream.append(cdm.encode_site(cdm.Site(0, 0, 0, 0, 0, 0, null=1)))
+    return [(int(index == len(stream) - 1), data) for index, data in enumerate(stream)]
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, seed, fraction=0x80, scale=0x0100):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.fraction = fraction
+        self.scale = scale
+        self.beats = []
+        self.descriptors = []
+        self.pairs = 0
+        self.expected_misses = None
+
+    def tile(self):
+        return LineTile(self.rng)
+
+    def add(self, pixels, descriptors):
+        self.beats += pixels
+        self.descriptors += descriptors
+        self.pairs += 1
+
+    def add_normal(self, count, fields, misses=0, flats=0, outsides=0, orient=None, nulls=()):
+        tile = self.tile()
+        sites = site_list(self.rng, tile, count, fields, self.scale, misses, flats, outsides, orient)
+        self.add(pixel_stream(tile.beats()), site_stream(sites, nulls))
+
+
+def workload_case(name, seed, tiles):
+    case = Case(name, seed)
+    fields = case.rng.sample(range(cdm.MAP_FIELDS), 16)
+    for _ in range(tiles):
+        case.add_normal(cdm.MAX_SITES, fields, misses=2, flats=2)
+    return case
+
+
+def one_field_case():
+    case = Case("one_field", 3)
+    for _ in range(2):
+        case.add_normal(cdm.MAX_SITES, [7], orient=0)
+    return case
+
+
+def overflow_case():
+    case = Case("overflow", 4, fraction=0x60, scale=0x0180)
+    fields = case.rng.sample(range(cdm.MAP_FIELDS), 16)
+    for misses in (37, 43):
+        case.add_normal(cdm.MAX_SITES, fields, misses=misses, flats=1)
+    case.expected_misses = 80
+    return case
+
+
+def errors_case():
+    case = Case("errors", 5)
+    fields = case.rng.sample(range(cdm.MAP_FIELDS), 8)
+
+    # tile 0 normal with window errors
+    case.add_normal(100, fields, misses=1, flats=1, outsides=6)
+
+    # tile 1 ends early at beat 700
+    tile = case.tile()
+    sites = site_list(case.rng, tile, 50, fields, case.scale)
+    case.add(pixel_stream(tile.beats(), marker=700), site_stream(sites))
+
+    # tile 2 with an empty list
+    case.add(pixel_stream(case.tile().beats()), site_stream([]))
+
+    # tile 3 with a list that overflows
+    tile = case.tile()
+    sites = site_list(case.rng, tile, 600, fields, case.scale)
+    case.add(pixel_stream(tile.beats()), site_stream(sites))
+
+    # tile 4 with its marker 77 beats late
+    tile = case.tile()
+    beats = tile.beats()
+    late = [(0, data) for data in beats] + [(0, data) for data in beats[:77]]
+    late[-1] = (1, late[-1][1])
+    sites = site_list(case.rng, tile, 80, fields, case.scale)
+    case.add(late, site_stream(sites))
+
+    # tile 5 normal with null descriptors inside the list
+    case.add_normal(200, fields, misses=1, flats=1, nulls=(0, 57, 58, 199))
+    return case
+
+
+def small_case():
+    case = Case("small", 6)
+    fields = case.rng.sample(range(cdm.MAP_FIELDS), 4)
+    for _ in range(2):
+        case.add_normal(64, fields, misses=1, flats=1)
+    return case
+
+
+def all_cases():
+    return [
+        workload_case("workload", 1, 6),
+        workload_case("single_tile", 2, 1),
+        one_field_case(),
+        overflow_case(),
+        errors_case(),
+        small_case(),
+    ]
+
+
+# Output files
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(case, directory):
+    outcome = cdm.run(case.beats, case.descriptors, case.fraction, case.scale)
+    assert outcome.pairs == case.pairs
+    fields = [cdm.unpack_result(word) for word in outcome.results]
+    misses = sum(result["out_of_tol"] for result in fields)
+    if case.expected_misses is not None:
+        assert misses == case.expected_misses, f"{case.name}: {misses} out of tolerance"
+    stored = outcome.profiles.count
+
+    directory.mkdir(parents=True, exist_ok=True)
+    write_lines(directory / "pix.hex", [f"{last:x}{data:032x}" for last, data in case.beats])
+    write_lines(directory / "site.hex", [f"{last:x}{data:016x}" for last, data in case.descriptors])
+    write_lines(directory / "res.hex", [f"{word:016x}" for word in outcome.results])
+    write_lines(directory / "map.hex", [f"{entry:032x}" for orient in range(2)
+                                        for entry in outcome.maps.entries[orient]])
+    write_lines(directory / "prof.hex", [f"{entry:064x}" for entry in
+                                         outcome.profiles.captured + outcome.profiles.reference])
+    meta = [len(case.beats), len(case.descriptors), len(outcome.results),
+            case.fraction, case.scale, case.pairs, misses, min(cdm.PROFILE_ENTRIES, misses)]
+    assert meta[7] == stored
+    write_lines(directory / "meta.hex", [f"{value:08x}" for value in meta])
+
+    print(f"{case.name}: {case.pairs} pairs, {len(case.beats)} beats, "
+          f"{len(case.descriptors)} descriptors, {len(outcome.results)} results, "
+          f"{misses} out of tolerance, {stored} profiles, "
+          f"{sum(result['no_edge'] for result in fields)} no_edge, "
+          f"{sum(result['window_error'] for result in fields)} window_error")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=pathlib.Path, default=DEFAULT_OUTPUT,
+                        help="directory that receives one folder per case")
+    arguments = parser.parse_args()
+    for case in all_cases():
+        write_case(case, arguments.out / case.name)
+
+
+if __name__ == "__main__":
+    main()
