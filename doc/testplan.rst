@@ -1,0 +1,130 @@
+==========================
+Ogbomosho-CDM test plan
+==========================
+
+The testbench ``cdm_tb`` drives one ``cdm`` from the case files in
+``tests/cases``, which the reference model writes. It sends the pixel beats
+and site descriptors of a case in file order, takes the results, acts as
+the host of the configuration ring and watches the debug ports of the
+traced lane. A run is chosen with ``+test=NAME`` and ends with
+``BENCH PASS`` or ``BENCH FAIL``. A failing check prints a line that starts
+with ``MISMATCH`` and names the run, the index and the expected and received
+values. The run stops after five of them.
+
+Clocks and resets
+=================
+
+``clk`` runs at ``+period_ns`` (0.8889 ns). ``ring_clk`` runs at 10 ns with
+its first edge at 3.217 ns, so its edges drift against ``clk``. Every run
+starts with both resets asserted and releases them at odd moments. The scan
+inputs and ``test_mode`` are held at 0.
+
+A reset pin reaches the logic through the two synchronizer flops and the
+two reset flops of its domain, so we take a domain to be out of reset from
+the fifth rising edge after the pin rises. The ring host starts its first
+frame after a ring reset on that edge. For the same reason the port checks
+during a core reset begin on the fifth edge after ``rst_n`` falls.
+
+Checks in every run
+===================
+
+Results are compared in order with ``res.hex``. A result that differs or
+one beyond the expected count fails the run, and so does a result still
+missing when the run's cycle limit has passed. While ``res_valid`` is high
+and ``res_ready`` low, the next cycle must show the same word with
+``res_valid`` still high. Every run also has a watchdog of about twice its
+simulated time.
+
+The ring host shifts one 48-bit frame per slice, bit 0 first, holds the
+strobe low for 8 ring cycles and collects the answers with the next shift.
+Exactly 48 bits per slice must come out. A write must come back with done
+set and otherwise unchanged. A read must come back with done set and the
+same command and address. A null frame carries random address and data and
+must come back unchanged. The first frame after a ring reset must come back
+as zeros.
+
+Grants and returns of the traced lane are paired by bank, oldest first. A
+return with no grant outstanding fails, and so does a grant left without
+its return once the block is idle. The grants of the traced lane are cut
+into sites of 16, and a site that takes one bank twice fails.
+
+Runs
+====
+
+===================  ==========================================  ==================================================  ======================
+run                  drives                                      checks                                              rule or review item
+===================  ==========================================  ==================================================  ======================
+``workload``         maps cleared, then ``workload`` at full     results, map entries of every used field and of     Normal operation, R1
+                     rate on both streams, ``res_ready`` high    two unused ones against ``map.hex``, STATUS tile
+                                                                 and profile counts, figure ``site_rate_pct``
+``conflict_free``    TRACE 2, ``single_tile`` at full rate       results, every site of lane 2 on 16 distinct        Allocation, R6
+                                                                 banks, latency 6, at least one site granted on 16
+                                                                 consecutive cycles and one site started 16 cycles
+                                                                 after the previous one
+``latency``          ``workload`` two tiles per traced lane      latency 6 at every bank, all 16 banks returned for  Debug ports, R7
+                     (lanes 0, LANES-1 and LANES/2), TRACE       each lane, figures ``bank_latency_max`` and
+                     changed while the block is idle             ``bank_latency_spread``
+``ring``             register reads and writes, unknown          reset values, unlisted bits and addresses read 0,   Configuration ring,
+                     commands, frames with done set, then        read-only writes complete without effect, odd       Registers, R8
+                     ``one_field`` with ``res_ready`` high 8%    frames pass unchanged, every read of map entry
+                     of cycles and map entry (0, 7) read over    (0, 7) equals a state reached by the results
+                     and over                                    received so far, never an earlier one than the
+                                                                 read before, and at least two reads fall between
+                                                                 updates
+``reset_core``       ``workload``, ``rst_n`` alone after 700     ready and ``res_valid`` low during the reset, a     Clock domains and
+                     results, a ring write during the reset,     write during the reset comes back unchanged and     resets, R3, R5, S3
+                     then ``small`` offered from the release     has no effect, results before the reset match
+                                                                 ``workload`` and after it ``small`` from tile 0
+``reset_ring``       ``workload``, ``ring_rst_n`` alone in the   results unaffected, the interrupted frame not       Clock domains and
+                     middle of a frame and again 4 ring cycles   executed, the frame cleared, the write taken        resets
+                     after a strobe falls, each followed by a    before the second reset completed, commands in
+                     command on the first cycle out of reset     the first cycle out of reset answered
+``backpressure``     ``workload`` with random idle cycles on     every result exactly once and in order, held        Collector, R2
+                     both streams and a ``res_ready`` duty of    while not taken
+                     5 to 100% that changes every 200 cycles
+                     (``+seed``)
+``errors``           ``errors``                                  results of tiles 0 and 5 only, STATUS error bits    Tiles, S1, R5
+                                                                 and tile count 6, each sticky bit cleared alone by
+                                                                 writing one, other bits ignore writes
+``overflow``         THRESH and SCALE from ``meta.hex``, then    results with ``profile_stored``, profile count 64,  Profile store, S4
+                     ``overflow``                                profile entries 0, 1 and 63 of both images against
+                                                                 ``prof.hex``
+``clear``            ``overflow`` with CLEAR written after 150   results, and one retirement boundary inside the     Statistics, S2
+                     results                                     clear's window that explains every used map
+                                                                 entry, every ``profile_stored`` flag, the
+                                                                 profile count and profile entries 0 and 1
+``ring_core_reset``  ring through two shifting stand-in slices,  every frame of the stand-ins unchanged, both         Configuration ring, R4
+                     core reset released once while a request    writes to the slice unchanged with done clear, a
+                     is pending and once in the middle of the    read in the frame shifted across the release
+                     next frame                                  answered, registers at their reset values
+===================  ==========================================  ==================================================  ======================
+
+The ``clear`` run takes the results received when the strobe of the CLEAR
+frame falls as the earliest possible boundary and those received when
+STATUS bit 2 is seen clear as the latest. For each boundary ``k`` in that
+range the testbench folds the results from ``k`` on into cleared entries,
+counts the out-of-tolerance results from ``k`` on, and expects
+``profile_stored`` on the first 64 of them. Profile entry ``e`` must then
+hold the profile of the out-of-tolerance result that was ``e``-th after
+``k``, where ``prof.hex`` has it.
+
+Figures
+=======
+
+The site rate is measured from the first to the last result of
+``workload``, with ``N`` results and cycle numbers ``c_first`` and
+``c_last`` of their transfers:
+
+``site_rate_pct = 100 * 16 * (N - 1) / (LANES * (c_last - c_first))``
+
+``LANES`` is read from CONFIG. The latency of a grant is the number of
+cycles from its ``dbg_grant`` to the ``dbg_return`` that carries its bank.
+``bank_latency_max`` is the largest latency seen at any bank, and
+``bank_latency_spread`` the largest less the smallest.
+
+Not reached from the ports
+==========================
+
+A ring command runs at most once per frame, so a map read can't arrive
+during a clear, which takes about 256 core cycles. STATUS bit 2 is
+therefore only seen clear. A profile readback meets a commit only by chance.
