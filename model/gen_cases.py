@@ -233,7 +233,10 @@ def one_field_case():
 
 def overflow_case():
     case = Case("overflow", 4, fraction=0x60, scale=0x0180)
-    fields = case.rng.sample(range(cdm.MAP_FIELDS), 16)
+
+    # The clear sweep starts at entry 0, so an update that slips past the
+    # sweep survives only in the lowest fields. The case uses only those.
+    fields = [0, 1, 2]
     for misses in (37, 43):
         case.add_normal(cdm.MAX_SITES, fields, misses=misses, flats=1)
     case.expected_misses = 80

@@ -33,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and the RTL ties scan_out low"
+
+# an extra return register at one bank must show in the latency run
+[[fault]]
+patch = "tests/faults/extra_return_register.patch"
+fails = "bench:run/test=latency"
