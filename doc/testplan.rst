@@ -61,9 +61,10 @@ run                  drives                                      checks         
                                                                  banks, latency 6, at least one site granted on 16
                                                                  consecutive cycles and one site started 16 cycles
                                                                  after the previous one
-``latency``          ``workload`` two tiles per traced lane      latency 6 at every bank, all 16 banks returned for  Debug ports, R7
-                     (lanes 0, LANES-1 and LANES/2), TRACE       each lane, figures ``bank_latency_max`` and
-                     changed while the block is idle             ``bank_latency_spread``
+``latency``          ``workload``, one tile for each TRACE       latency 6 at every bank, all 16 banks returned for  Debug ports, R7
+                     value from 0 to 7, TRACE changed while      every lane below LANES, all four debug ports held
+                     the block is idle                           at 0 for a value at or above LANES, figures
+                                                                 ``bank_latency_max`` and ``bank_latency_spread``
 ``ring``             register reads and writes, unknown          reset values, unlisted bits and addresses read 0,   Configuration ring,
                      commands, frames with done set, then        read-only writes complete without effect, odd       Registers, R8
                      ``one_field`` with ``res_ready`` high 8%    frames pass unchanged, every read of map entry
@@ -79,16 +80,18 @@ run                  drives                                      checks         
                      middle of a frame and again 4 ring cycles   executed, the frame cleared, the write taken        resets
                      after a strobe falls, each followed by a    before the second reset completed, commands in
                      command on the first cycle out of reset     the first cycle out of reset answered
-``backpressure``     ``workload`` with random idle cycles on     every result exactly once and in order, held        Collector, R2
-                     both streams and a ``res_ready`` duty of    while not taken
-                     5 to 100% that changes every 200 cycles
-                     (``+seed``)
+``backpressure``     maps cleared, then ``workload`` with        every result exactly once and in order, held        Collector,
+                     random idle cycles on both streams and a    while not taken, word 0 of every used map entry     Statistics, R2
+                     ``res_ready`` duty of 5 to 100% that        against ``map.hex`` at the end
+                     changes every 200 cycles (``+seed``),
+                     word 0 of the used map entries read over
+                     and over
 ``errors``           ``errors``                                  results of tiles 0 and 5 only, STATUS error bits    Tiles, S1, R5
                                                                  and tile count 6, each sticky bit cleared alone by
                                                                  writing one, other bits ignore writes
 ``overflow``         THRESH and SCALE from ``meta.hex``, then    results with ``profile_stored``, profile count 64,  Profile store, S4
-                     ``overflow``                                profile entries 0, 1 and 63 of both images against
-                                                                 ``prof.hex``
+                     ``overflow``                                entries 0 and 63 of both images whole and word 0
+                                                                 of every entry against ``prof.hex``
 ``clear``            ``overflow`` with CLEAR written after 150   results, and one retirement boundary inside the     Statistics, S2
                      results                                     clear's window that explains every used map
                                                                  entry, every ``profile_stored`` flag, the
@@ -98,6 +101,15 @@ run                  drives                                      checks         
                      is pending and once in the middle of the    read in the frame shifted across the release
                      next frame                                  answered, registers at their reset values
 ===================  ==========================================  ==================================================  ======================
+
+A map read of word 0 takes a read slot of the statistics unit, so in
+``backpressure`` some reads meet a result that waits for that slot while
+the next one is offered. An update lost there shows in the count of its
+entry.
+
+A TRACE value at or above LANES selects no lane. The specification
+only says that the traced lane drives the debug ports, and we take it that
+with no lane traced all four of them stay at 0.
 
 The ``clear`` run takes the results received when the strobe of the CLEAR
 frame falls as the earliest possible boundary and those received when
@@ -122,9 +134,53 @@ cycles from its ``dbg_grant`` to the ``dbg_return`` that carries its bank.
 ``bank_latency_max`` is the largest latency seen at any bank, and
 ``bank_latency_spread`` the largest less the smallest.
 
+Four-state check
+================
+
+``scripts/four_state_check.sh`` runs a short simulation of the block in
+Icarus Verilog with the testbench ``cdm_xcheck_tb``, in which every input
+is driven to a known value from the start. Both reset pins fall just after
+time 0 and are held for 100 core cycles. The pixel sender then sends one
+tile, the site sender a list of three descriptors (two sites and a window
+error), and the ring host writes TRACE to 1 and shifts a null frame for
+the answer.
+
+A core output flop takes its reset at the third rising edge of ``clk``
+after ``rst_n`` falls, so from the fourth rising edge on ``pix_ready``,
+``site_ready``, ``res_valid``, ``dbg_grant``, ``dbg_return`` and
+``scan_out`` must be 0 or 1 at every rising edge. The same rule holds for
+``ring_dout`` and ``ring_stb_out`` on ``ring_clk`` after ``ring_rst_n``
+falls. ``res_data``, ``dbg_bank`` and ``dbg_return_bank`` must be known at
+every rising edge where ``res_valid``, ``dbg_grant`` or ``dbg_return`` is
+high. The SRAM models return an unknown word after a cycle without chip
+enable, as the kit's views do.
+
+Icarus does not accept some constructs of the RTL, among them variable
+selects into multi-dimensional packed arrays, a part-select of a
+concatenation and an array parameter. The script then simulates the design
+as Yosys elaborates it with ``read_slang``, where each ``if`` and ``case``
+is a multiplexer, so an unknown condition spreads further than it would in
+the source. The script prints one line per check and ends with the number
+of checks passed and failed. It fails on any unknown value, on a compile
+error and when the simulation stops before its end marker.
+``tests/test_four_state_check.sh`` runs it on the RTL and on a copy whose
+``res_valid`` flop in the collector has no reset, and expects the copy to
+fail on ``res_valid``.
+
 Not reached from the ports
 ==========================
 
 A ring command runs at most once per frame, so a map read can't arrive
 during a clear, which takes about 256 core cycles. STATUS bit 2 is
 therefore only seen clear. A profile readback meets a commit only by chance.
+
+The ingest checks that its pixel half is free only at the first beat of a
+tile. The RTL marks the half busy when that tile ends, so a check at a
+later beat would always find it free, and the difference can't be seen at
+the ports.
+
+The reorder buffer records, for each entry, the lane and profile buffer of
+the result. A fault in one entry for one lane shows only when an
+out-of-tolerance result of that lane and buffer sits in that entry. The
+``overflow`` case puts every tag on at least one out-of-tolerance site, but
+which lane and buffer take it is up to the dispatcher.

@@ -5,6 +5,7 @@ import argparse
 import pathlib
 import random
 import sys
+from dataclasses import dataclass, replace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import cdm_model as cdm  # noqa: E402
@@ -31,20 +32,44 @@ EDGE_SHIFT = SUBPIXEL // 2
 
 TOLERANCE_PIXELS = 2
 MISS_PIXELS = 6
+TAGS = 32
+
+# Bar widths and gaps in 1/16 pixel. A gap of at least 2 pixels keeps the
+# blur of two neighbours apart, so every gap has a dark pixel.
+BAR_WIDTH = (3 * SUBPIXEL, 28 * SUBPIXEL)
+BAR_GAP = (3 * SUBPIXEL, 12 * SUBPIXEL)
+GROUP_WIDTH = (3 * SUBPIXEL, 4 * SUBPIXEL)
+GROUP_GAP = (2 * SUBPIXEL, 3 * SUBPIXEL)
+
+# Captured bars differ from the reference by a small edge jitter, and some wide
+# ones also by a dark notch (captured only) near one edge, which puts a second
+# crossing of the edge's direction in the captured search. A slipped bar is
+# displaced as a whole. A split edge moves out by 2 pixels with a notch just
+# inside it, so the two crossings lie 2 segments either side of the reference.
+NOTCH_WIDTH = (2 * SUBPIXEL - SUBPIXEL // 4, 2 * SUBPIXEL + SUBPIXEL // 4)
+NOTCH_DEPTH = (2 * SUBPIXEL, 2 * SUBPIXEL + SUBPIXEL // 4)
+NOTCH_BAR = 10 * SUBPIXEL
+SLIP = 2 * SUBPIXEL
 
 
 # Line images
 
 def bar_layout(rng, length):
-    """Bars along one axis as (left, right) edges in 1/16 pixel."""
+    """Bars along one axis as (left, right) edges in 1/16 pixel, single or in groups of narrow ones."""
     bars = []
-    position = rng.randint(2, 6) * SUBPIXEL
+    position = rng.randint(0, 6 * SUBPIXEL)
     while True:
-        width = rng.randint(4 * SUBPIXEL, 10 * SUBPIXEL)
-        if position + width > (length - 2) * SUBPIXEL:
-            return bars
-        bars.append((position, position + width))
-        position += width + rng.randint(6 * SUBPIXEL, 12 * SUBPIXEL)
+        if rng.randrange(4) == 0:
+            count, widths, gaps = rng.randint(2, 3), GROUP_WIDTH, GROUP_GAP
+        else:
+            count, widths, gaps = 1, BAR_WIDTH, BAR_GAP
+        for _ in range(count):
+            width = rng.randint(*widths)
+            if position + width > (length - 1) * SUBPIXEL:
+                return bars
+            bars.append((position, position + width))
+            position += width + rng.randint(*gaps)
+        position += rng.randint(*BAR_GAP)
 
 
 def coverage(bars, pixel):
@@ -62,28 +87,75 @@ def level(dark, bright, share):
     return dark + (bright - dark) * share // (RAMP * RAMP)
 
 
+class Bars:
+    """The bars along one axis, their captured copies and the captured notches.
+
+    Normal sites are placed only on the measurable bars, whose captured edges are
+    within the jitter of the reference edges.
+    """
+
+    def __init__(self, rng, length):
+        while True:
+            self.reference = bar_layout(rng, length)
+            self.captured = []
+            self.notches = []
+            self.measurable = []
+            for bar in self.reference:
+                self.copy(rng, bar)
+            if any(window_starts(self.reference, bar) for bar in self.measurable):
+                return
+
+    def copy(self, rng, bar):
+        left, right = bar
+        wide = right - left >= NOTCH_BAR
+        kind = rng.randrange(8)
+
+        # split edges
+        if wide and kind == 0:
+            self.captured.append((left - SLIP, right + self.jitter(rng)))
+            self.notches.append((left, left + SLIP))
+        elif wide and kind == 1:
+            self.captured.append((left + self.jitter(rng), right + SLIP))
+            self.notches.append((right - SLIP, right))
+
+        # slipped, notched or plain
+        else:
+            slip = rng.choice((-SLIP, SLIP)) if kind == 2 else 0
+            left, right = left + slip + self.jitter(rng), right + slip + self.jitter(rng)
+            self.captured.append((left, right))
+            if not slip:
+                self.measurable.append(bar)
+            if wide and kind == 3:
+                width = rng.randint(*NOTCH_WIDTH)
+                depth = rng.randint(*NOTCH_DEPTH)
+                if rng.randrange(2):
+                    self.notches.append((left + depth, left + depth + width))
+                else:
+                    self.notches.append((right - depth - width, right - depth))
+
+    @staticmethod
+    def jitter(rng):
+        return rng.randint(-EDGE_SHIFT, EDGE_SHIFT)
+
+
 class LineTile:
     """A reference tile of vertical and horizontal bars and its captured image."""
 
     def __init__(self, rng):
-        self.vertical = bar_layout(rng, VERTICAL_COLUMNS)
-        self.horizontal = bar_layout(rng, cdm.TILE_ROWS)
-        self.vertical_captured = [self.shifted(rng, bar) for bar in self.vertical]
-        self.horizontal_captured = [self.shifted(rng, bar) for bar in self.horizontal]
-        self.reference = self.render(self.vertical, self.horizontal,
+        self.vertical = Bars(rng, VERTICAL_COLUMNS)
+        self.horizontal = Bars(rng, cdm.TILE_ROWS)
+        self.reference = self.render(self.vertical.reference, self.horizontal.reference, (), (),
                                      REFERENCE_DARK, REFERENCE_BRIGHT, None)
-        self.captured = self.render(self.vertical_captured, self.horizontal_captured,
+        self.captured = self.render(self.vertical.captured, self.horizontal.captured,
+                                    self.vertical.notches, self.horizontal.notches,
                                     CAPTURED_DARK, CAPTURED_BRIGHT, rng)
 
     @staticmethod
-    def shifted(rng, bar):
-        left, right = bar
-        return left + rng.randint(-EDGE_SHIFT, EDGE_SHIFT), right + rng.randint(-EDGE_SHIFT, EDGE_SHIFT)
-
-    @staticmethod
-    def render(vertical, horizontal, dark, bright, rng):
-        across = [level(dark, bright, coverage(vertical, x)) for x in range(VERTICAL_COLUMNS)]
-        down = [level(dark, bright, coverage(horizontal, y)) for y in range(cdm.TILE_ROWS)]
+    def render(vertical, horizontal, vertical_notches, horizontal_notches, dark, bright, rng):
+        across = [level(dark, bright, coverage(vertical, x) - coverage(vertical_notches, x))
+                  for x in range(VERTICAL_COLUMNS)]
+        down = [level(dark, bright, coverage(horizontal, y) - coverage(horizontal_notches, y))
+                for y in range(cdm.TILE_ROWS)]
         image = []
         for y in range(cdm.TILE_ROWS):
             row = []
@@ -107,13 +179,15 @@ class LineTile:
 
 # Site placement
 
-def window_starts(bar):
-    """Window origins (in blocks) that put the bar's edges well inside both edge ranges."""
+def window_starts(bars, bar):
+    """Window origins (in blocks) that put the bar's edges well inside both edge ranges, alone."""
     left, right = bar
     starts = []
     for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
         start = 2 * origin * SUBPIXEL
-        if (start + 6 * SUBPIXEL <= left <= start + 14 * SUBPIXEL
+        end = start + 2 * cdm.WINDOW_WORDS * SUBPIXEL
+        alone = all(other == bar or other[1] + RAMP < start or other[0] - RAMP > end for other in bars)
+        if (alone and start + 6 * SUBPIXEL <= left <= start + 14 * SUBPIXEL
                 and start + 17 * SUBPIXEL + SUBPIXEL // 2 <= right <= start + 26 * SUBPIXEL):
             starts.append(origin)
     return starts
@@ -125,8 +199,8 @@ def result_units(subpixels, scale):
 
 def bar_site(rng, tile, orient, field, scale, miss=False):
     bars = tile.vertical if orient == 0 else tile.horizontal
-    bar = rng.choice([bar for bar in bars if window_starts(bar)])
-    origin = rng.choice(window_starts(bar))
+    bar = rng.choice([bar for bar in bars.measurable if window_starts(bars.reference, bar)])
+    origin = rng.choice(window_starts(bars.reference, bar))
     if orient == 0:
         bx, by = origin, rng.randrange(VERTICAL_ROWS // 2)
     else:
@@ -153,11 +227,24 @@ def outside_site(rng, field):
     return cdm.Site(rng.randrange(64), rng.randrange(17, 32), 1, field, 0, 0)
 
 
-def site_list(rng, tile, count, fields, scale, misses=0, flats=0, outsides=0, orient=None):
-    """A list of ``count`` sites with the special ones at random places."""
+def site_list(rng, tile, count, fields, scale, misses=0, flats=0, outsides=0, orient=None, spread=False):
+    """A list of ``count`` sites with the special ones at random places.
+
+    With ``spread`` the misses first take one list position of each residue modulo the
+    number of sequence tags, so that every reorder buffer entry holds one of them in a
+    list that starts at tag 0.
+    """
     kinds = ["miss"] * misses + ["flat"] * flats + ["outside"] * outsides
     kinds += ["bar"] * (count - len(kinds))
     rng.shuffle(kinds)
+    if spread:
+        kinds = ["bar" if kind == "miss" else kind for kind in kinds]
+        free = [place for place, kind in enumerate(kinds) if kind == "bar"]
+        places = [rng.choice([place for place in free if place % TAGS == tag])
+                  for tag in range(min(TAGS, misses))]
+        places += rng.sample([place for place in free if place not in places], misses - len(places))
+        for place in places:
+            kinds[place] = "miss"
     sites = []
     for kind in kinds:
         site_orient = rng.randrange(2) if orient is None else orient
@@ -168,6 +255,95 @@ def site_list(rng, tile, count, fields, scale, misses=0, flats=0, outsides=0, or
             sites.append(outside_site(rng, field))
         else:
             sites.append(bar_site(rng, tile, site_orient, field, scale, miss=kind == "miss"))
+    return sites
+
+
+# Surveyed windows
+
+SURVEY_DRAWS = 3
+CROWDED_SITES = 6
+LEFT_SEGMENTS = 16
+
+
+@dataclass(frozen=True)
+class Window:
+    site: cdm.Site
+    left: int
+    right: int
+    cd: int
+    several: bool
+    choice: bool
+
+
+def same_direction(directions, centre, low, high, direction):
+    """Crossings in the captured search range that go the given way."""
+    return [i for i in range(max(low, centre - cdm.SEARCH_REACH), min(high, centre + cdm.SEARCH_REACH) + 1)
+            if directions[i] == direction]
+
+
+def survey(rng, beats, fraction, scale):
+    """Windows of a tile where all four edges are found, a few rows or columns for each origin,
+    marked where the reference has several crossings on one side and where the captured
+    search has a choice of crossings."""
+    banks = cdm.BankImage()
+    banks.write_tile(0, beats)
+    windows = []
+    for orient in range(2):
+        for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
+            for _ in range(SURVEY_DRAWS):
+                if orient == 0:
+                    site = cdm.Site(origin, rng.randrange(VERTICAL_ROWS // 2), 0, 0, 0, 0)
+                else:
+                    column = rng.randrange(HORIZONTAL_COLUMNS[0] // 2, HORIZONTAL_COLUMNS[1] // 2)
+                    site = cdm.Site(column, origin, 1, 0, 0, 0)
+                words = banks.site_words(0, site)
+                captured, reference = cdm.build_profiles(words, orient)
+                captured_directions = cdm.crossings(captured, cdm.threshold(captured, fraction))
+                reference_directions = cdm.crossings(reference, cdm.threshold(reference, fraction))
+                edges = cdm.find_edges(captured_directions, reference_directions)
+                if edges is None:
+                    continue
+                left, right = edges[1]
+                choices = (len(same_direction(captured_directions, left, 0, LEFT_SEGMENTS - 1,
+                                              reference_directions[left])),
+                           len(same_direction(captured_directions, right, LEFT_SEGMENTS, cdm.SEGMENTS - 1,
+                                              reference_directions[right])))
+                several = (sum(map(bool, reference_directions[:LEFT_SEGMENTS])) > 1
+                           or sum(map(bool, reference_directions[LEFT_SEGMENTS:])) > 1)
+                cd = cdm.measure_site(words, site, fraction, scale).cd
+                windows.append(Window(site, left, right, cd, several, max(choices) > 1))
+    return windows
+
+
+def sweep_sites(rng, windows, fields, scale, repeats):
+    """Sites with the reference left edge on each segment 0 to 15 and the right edge on each
+    of 16 to 30, as far as the tile allows, and some of the marked ones."""
+    tolerance = result_units(TOLERANCE_PIXELS * SUBPIXEL, scale)
+    chosen = []
+    for segment in range(cdm.SEGMENTS):
+        matching = [window for window in windows
+                    if (window.left if segment < LEFT_SEGMENTS else window.right) == segment]
+        chosen += rng.sample(matching, min(repeats, len(matching)))
+    for crowded in ([window for window in windows if window.several],
+                    [window for window in windows if window.choice]):
+        chosen += rng.sample(crowded, min(CROWDED_SITES, len(crowded)))
+    sites = [replace(window.site, field=rng.choice(fields), nominal=window.cd, tolerance=tolerance)
+             for window in chosen]
+    return sites, chosen
+
+
+def boundary_sites(rng, windows, fields, count):
+    """Sites whose |cd - nominal| is exactly the tolerance, one more or one less, on both sides."""
+    kinds = [(offset, sign) for offset in (0, 1, -1) for sign in (1, -1)]
+    sites = []
+    while len(sites) < count:
+        window = rng.choice(windows)
+        offset, sign = kinds[len(sites) % len(kinds)]
+        tolerance = rng.choice((0, 1, rng.randint(2, 63), rng.randint(64, 4094), 4095))
+        nominal = window.cd + sign * (tolerance + offset)
+        if tolerance + offset < 0 or not 0 <= nominal <= 0xFFFF:
+            continue
+        sites.append(replace(window.site, field=rng.choice(fields), nominal=nominal, tolerance=tolerance))
     return sites
 
 
@@ -201,6 +377,7 @@ class Case:
         self.descriptors = []
         self.pairs = 0
         self.expected_misses = None
+        self.swept = set()
 
     def tile(self):
         return LineTile(self.rng)
@@ -210,17 +387,33 @@ class Case:
         self.descriptors += descriptors
         self.pairs += 1
 
-    def add_normal(self, count, fields, misses=0, flats=0, outsides=0, orient=None, nulls=()):
+    def add_normal(self, count, fields, misses=0, flats=0, outsides=0, orient=None, nulls=(), spread=False):
         tile = self.tile()
-        sites = site_list(self.rng, tile, count, fields, self.scale, misses, flats, outsides, orient)
+        sites = site_list(self.rng, tile, count, fields, self.scale, misses, flats, outsides, orient, spread)
         self.add(pixel_stream(tile.beats()), site_stream(sites, nulls))
+
+    def add_surveyed(self, count, fields, misses, flats, repeats, boundaries):
+        """A tile whose list mixes normal bar sites with swept and boundary sites."""
+        tile = self.tile()
+        beats = tile.beats()
+        windows = survey(self.rng, beats, self.fraction, self.scale)
+        swept, chosen = sweep_sites(self.rng, windows, fields, self.scale, repeats)
+        special = swept + boundary_sites(self.rng, windows, fields, boundaries)
+        sites = site_list(self.rng, tile, count - len(special), fields, self.scale, misses, flats)
+        sites += special
+        self.rng.shuffle(sites)
+        self.swept.update(window.left for window in chosen)
+        self.swept.update(window.right for window in chosen)
+        self.add(pixel_stream(beats), site_stream(sites))
 
 
 def workload_case(name, seed, tiles):
     case = Case(name, seed)
     fields = case.rng.sample(range(cdm.MAP_FIELDS), 16)
     for _ in range(tiles):
-        case.add_normal(cdm.MAX_SITES, fields, misses=2, flats=2)
+        case.add_surveyed(cdm.MAX_SITES, fields, misses=2, flats=2, repeats=2, boundaries=12)
+    missing = set(range(cdm.SEGMENTS)) - case.swept
+    assert tiles == 1 or not missing, f"{name}: no reference edge on segments {sorted(missing)}"
     return case
 
 
@@ -238,7 +431,7 @@ def overflow_case():
     # sweep survives only in the lowest fields. The case uses only those.
     fields = [0, 1, 2]
     for misses in (37, 43):
-        case.add_normal(cdm.MAX_SITES, fields, misses=misses, flats=1)
+        case.add_normal(cdm.MAX_SITES, fields, misses=misses, flats=1, spread=True)
     case.expected_misses = 80
     return case
 
@@ -286,7 +479,7 @@ def small_case():
 
 def all_cases():
     return [
-        workload_case("workload", 1, 6),
+        workload_case("workload", 1, 8),
         workload_case("single_tile", 2, 1),
         one_field_case(),
         overflow_case(),

@@ -1,4 +1,4 @@
-// One image bank: address select, write override, SRAM and return register
+// Image bank with its address select, write override, SRAM and return register
 module cdm_bank #(
   parameter int INDEX = 0
 ) (
@@ -23,7 +23,8 @@ module cdm_bank #(
   logic        orient;
   logic [4:0]  block_row;
   logic [5:0]  block_column;
-  logic [3:0]  word;
+  logic [3:0]  column_low;
+  logic [3:0]  row_low;
   logic [1:0]  word_quad;
   logic [4:0]  word_row;
   logic [7:0]  read_addr;
@@ -32,10 +33,13 @@ module cdm_bank #(
 
   assign {half, orient, block_row, block_column} = req_origin;
 
-  // word of the site held by this bank
-  assign word = 4'(INDEX) - block_column[3:0] - block_row[3:0];
-  assign word_quad = 2'((block_column + 6'(word)) >> 4);
-  assign word_row = block_row + {1'b0, word};
+  // This bank holds word w = INDEX - bx - by (mod 16) of the site. Adding w to bx
+  // or by leaves INDEX - by or INDEX - bx in the low bits, so we only work out the
+  // carry into the upper bits instead of chaining three adders.
+  assign column_low = 4'(INDEX) - block_row[3:0];
+  assign row_low = 4'(INDEX) - block_column[3:0];
+  assign word_quad = block_column[5:4] + 2'(column_low < block_column[3:0]);
+  assign word_row = {block_row[4] ^ (row_low < block_row[3:0]), row_low};
   assign read_addr = orient ? {half, word_row, block_column[5:4]} : {half, block_row, word_quad};
 
   // Image writes win. The allocator masks the written banks, so no read is lost.

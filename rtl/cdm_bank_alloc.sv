@@ -1,9 +1,9 @@
-// Bank allocator. Every cycle it matches the lanes to the sixteen image banks
-// along wrapped diagonals, starting at the diagonal of the rotating priority p.
-// We store each lane's need vector rotated by p (column c is bank c + p), so the
-// diagonal order becomes a fixed wavefront in which step k offers lane i column
-// i + k. Advancing p is then a one-place shift of the stored vectors, and only
-// the write mask is rotated in the cycle.
+// Bank allocator. Each cycle it matches the lanes to the sixteen image banks along
+// wrapped diagonals, starting from the diagonal of the rotating priority p. We keep
+// every need vector rotated by p (column c stands for bank c + p), which turns the
+// diagonal order into a fixed wavefront where step k offers lane i column i + k.
+// Advancing p is then a one-place shift of the stored vectors, and only the write
+// mask needs rotating within the cycle.
 module cdm_bank_alloc
   import cdm_pkg::*;
 (
@@ -48,7 +48,7 @@ module cdm_bank_alloc
   logic [LANES-1:0]            need_single;
   logic [LANES-1:0]            trace_select;
 
-  // priority, counted and one-hot
+  // priority counter, binary and one-hot
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_q <= '0;

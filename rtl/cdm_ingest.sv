@@ -106,8 +106,8 @@ module cdm_ingest (
     end
   end
 
-  // Ready covers the beat that may already be on its way, which lands one cycle
-  // after the decision, so the buffer must have room for two more beats.
+  // Ready is a flop, so one more beat can land in the cycle after it falls. It stays
+  // high only while the buffer has room for that beat and the next.
   always_ff @(posedge clk) begin
     if (rst) begin
       pix_ready <= 1'b0;
@@ -136,7 +136,7 @@ module cdm_ingest (
     end
   end
 
-  // Beat n holds blocks 2m and 2m + 1 of block row n / 32, in banks 2m + by and the next.
+  // banks of the two blocks
   assign bank_a = {beat_q[2:0], 1'b0} + beat_q[8:5];
 
   // first write stage, one cycle ahead of the bank write
@@ -146,13 +146,11 @@ module cdm_ingest (
       wr_mask_next <= '0;
       tile_done <= 1'b0;
       tile_bad <= 1'b0;
-      error_pulse <= 1'b0;
     end else begin
       write_q <= write;
       wr_mask_next <= write ? (16'd1 << bank_a) | (16'd1 << (bank_a + 4'd1)) : '0;
       tile_done <= tile_end;
       tile_bad <= tile_end && tile_end_bad;
-      error_pulse <= tile_end && tile_end_bad;
     end
     if (write) begin
       write_block_row_q <= beat_q[9:5];
@@ -161,6 +159,8 @@ module cdm_ingest (
       write_data_q <= head_data;
     end
   end
+
+  assign error_pulse = tile_bad;
 
   assign write_bank_a = {write_pair_q[2:0], 1'b0} + write_block_row_q[3:0];
 

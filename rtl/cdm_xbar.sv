@@ -1,4 +1,4 @@
-// Read crossbar: input registers, delayed grant, 16-to-1 select per lane
+// Read crossbar with its input registers, delayed grant and 16-to-1 select per lane
 module cdm_xbar
   import cdm_pkg::*;
 (

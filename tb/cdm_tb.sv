@@ -421,10 +421,22 @@ module cdm_tb;
     end
   endfunction
 
+  int grants_seen = 0;
+  int returns_seen = 0;
+  bit trace_quiet = 1'b0;
+  int busy_cycles = 0;
+
   always @(negedge clk) begin
     if (trace_on) begin
-      if (dbg_return) trace_return(int'(dbg_return_bank));
-      if (dbg_grant) trace_grant(int'(dbg_bank));
+      if (dbg_return) begin
+        returns_seen++;
+        trace_return(int'(dbg_return_bank));
+      end
+      if (dbg_grant) begin
+        grants_seen++;
+        trace_grant(int'(dbg_bank));
+      end
+      if (trace_quiet && {dbg_grant, dbg_bank, dbg_return, dbg_return_bank} != '0) busy_cycles++;
     end
   end
 
@@ -790,34 +802,39 @@ module cdm_tb;
   endtask
 
   task automatic run_latency();
-    int traced [0:2];
     int worst;
     int spread_low;
     int spread_high;
 
     read_lanes();
-    traced[0] = 0;
-    traced[1] = lanes - 1;
-    traced[2] = lanes / 2;
     load_case("workload");
     trace_strict = 1'b1;
 
-    // two tiles per traced lane, with the block idle at each change of TRACE
-    for (int phase = 0; phase < 3; phase++) begin
-      if (phase > 0) ring_write(ADDR_TRACE, 32'(traced[phase]));
+    // one tile per TRACE value, changed while the block is idle
+    for (int traced = 0; traced < 8; traced++) begin
+      if (traced > 0) ring_write(ADDR_TRACE, 32'(traced));
       banks_returned = '0;
       groups = 0;
+      grants_seen = 0;
+      returns_seen = 0;
+      busy_cycles = 0;
+      trace_quiet = traced >= lanes;
       trace_clear();
       trace_on = 1'b1;
-      stream_to(pix_tile_end(2 * phase + 2), site_tile_end(2 * phase + 2));
-      wait_results(results_before_tile(2 * phase + 2), 20000);
+      stream_to(pix_tile_end(traced + 1), site_tile_end(traced + 1));
+      wait_results(results_before_tile(traced + 1), 20000);
       repeat (32) @(posedge clk);
       trace_check_idle();
       trace_on = 1'b0;
-      $display("traced lane %0d: banks returned %04h, %0d sites", traced[phase], banks_returned, groups);
-      if (banks_returned != 16'hffff)
-        fail($sformatf("traced lane %0d: banks never returned %04h", traced[phase], ~banks_returned));
+      $display("TRACE %0d: banks returned %04h, %0d sites, %0d grants, %0d returns", traced, banks_returned,
+               groups, grants_seen, returns_seen);
+      if (traced < lanes && banks_returned != 16'hffff)
+        fail($sformatf("traced lane %0d: banks never returned %04h", traced, ~banks_returned));
+      if (trace_quiet && busy_cycles != 0)
+        fail($sformatf("TRACE %0d selects no lane, but the debug ports were not all 0 in %0d cycles", traced,
+                       busy_cycles));
     end
+    trace_quiet = 1'b0;
     wait_all_results(1000);
 
     worst = -1;
@@ -1062,7 +1079,21 @@ module cdm_tb;
 
   task automatic run_backpressure();
     logic [31:0] pace;
+    logic [47:0] answer;
+    int          entries [0:511];
+    int          used;
+    int          polls;
+
+    clear_maps();
     load_case("workload");
+    used = 0;
+    for (int e = 0; e < 512; e++) begin
+      if (map_mem[e] != '0) begin
+        entries[used] = e;
+        used++;
+      end
+    end
+
     pace = 32'(seed) * 32'h2545_f491 + 32'h1;
     res_random = pace ^ 32'h9e37_79b9;
     pix_random = pace ^ 32'h1f2e_3d4c;
@@ -1072,25 +1103,47 @@ module cdm_tb;
     trace_on = 1'b1;
     stream_to(pix_total, site_total);
 
-    // res_ready duty changes every 200 cycles
-    while (res_count < res_total) begin
-      pace = xorshift(pace);
-      case (pace % 4)
-        0: res_ready_pct = 5;
-        1: res_ready_pct = 40;
-        2: res_ready_pct = 70;
-        default: res_ready_pct = 100;
-      endcase
-      repeat (200) @(posedge clk);
-      if (cycle > 60000) begin
-        fail($sformatf("%0d of %0d results at cycle %0d", res_count, res_total, cycle));
-        finish_run();
+    fork
+      // res_ready duty changes every 200 cycles
+      while (res_count < res_total) begin
+        pace = xorshift(pace);
+        case (pace % 4)
+          0: res_ready_pct = 5;
+          1: res_ready_pct = 40;
+          2: res_ready_pct = 70;
+          default: res_ready_pct = 100;
+        endcase
+        repeat (200) @(posedge clk);
+        if (cycle > 80000) begin
+          fail($sformatf("%0d of %0d results at cycle %0d", res_count, res_total, cycle));
+          finish_run();
+        end
       end
-    end
+
+      // Each map read of word 0 takes a read slot of the statistics unit
+      // from the results that retire meanwhile.
+      begin
+        polls = 0;
+        while (res_count < res_total) begin
+          ring_step(make_frame(1'b0, CMD_READ, 12'h800 | 12'(entries[polls % used] << 2), ring_word()),
+                    EXPECT_READ, answer);
+          polls++;
+        end
+        ring_step(null_frame(), EXPECT_SAME, answer);
+      end
+    join
     res_ready_pct = 100;
     wait_all_results(1000);
     trace_check_idle();
     check_status(int'(meta_mem[5]), int'(meta_mem[7]), 0, 0);
+
+    // count and low half of the sum of every used entry
+    for (int i = 0; i < used; i++) op_read(12'h800 | 12'(entries[i] << 2));
+    ring_run_ops();
+    for (int i = 0; i < used; i++)
+      expect_word($sformatf("map entry orientation %0d field %0d word 0", entries[i] / 256, entries[i] % 256),
+                  map_mem[entries[i]][31:0], op_value[i]);
+    $display("map reads during traffic: %0d, entries checked: %0d", polls, used);
   endtask
 
   task automatic run_errors();
@@ -1115,7 +1168,9 @@ module cdm_tb;
 
   task automatic run_overflow();
     logic [255:0] value;
-    int           checked [0:2];
+    int           whole [0:1];
+    int           stored;
+    int           last;
 
     load_case("overflow");
     op_write(ADDR_THRESH, meta_mem[3]);
@@ -1132,16 +1187,25 @@ module cdm_tb;
     trace_check_idle();
     check_status(int'(meta_mem[5]), int'(meta_mem[7]), 0, 0);
 
-    checked[0] = 0;
-    checked[1] = 1;
-    checked[2] = int'(meta_mem[7]) - 1;
+    // first and last entries whole, then word 0 of every entry
+    stored = int'(meta_mem[7]);
+    whole[0] = 0;
+    whole[1] = stored - 1;
     for (int image = 0; image < 2; image++) begin
-      for (int i = 0; i < 3; i++) begin
-        read_profile_entry(image, checked[i], value);
-        if (value !== prof_mem[64 * image + checked[i]])
-          fail($sformatf("profile image %0d entry %0d expected %064h got %064h", image, checked[i],
-                         prof_mem[64 * image + checked[i]], value));
+      for (int i = 0; i < 2; i++) begin
+        read_profile_entry(image, whole[i], value);
+        if (value !== prof_mem[64 * image + whole[i]])
+          fail($sformatf("profile image %0d entry %0d expected %064h got %064h", image, whole[i],
+                         prof_mem[64 * image + whole[i]], value));
       end
+    end
+    for (int first = 0; first < 2 * stored; first += OP_DEPTH) begin
+      last = first + OP_DEPTH < 2 * stored ? first + OP_DEPTH : 2 * stored;
+      for (int i = first; i < last; i++) op_read(12'h400 | 12'((i / stored) << 9) | 12'((i % stored) << 3));
+      ring_run_ops();
+      for (int i = first; i < last; i++)
+        expect_word($sformatf("profile image %0d entry %0d word 0", i / stored, i % stored),
+                    prof_mem[64 * (i / stored) + i % stored][31:0], op_value[i - first]);
     end
   endtask
 
@@ -1337,9 +1401,9 @@ module cdm_tb;
       "ring":            limit_us = 100.0;
       "reset_core":      limit_us = 30.0;
       "reset_ring":      limit_us = 30.0;
-      "backpressure":    limit_us = 40.0;
+      "backpressure":    limit_us = 100.0;
       "errors":          limit_us = 40.0;
-      "overflow":        limit_us = 80.0;
+      "overflow":        limit_us = 200.0;
       "clear":           limit_us = 200.0;
       "ring_core_reset": limit_us = 80.0;
       default: begin

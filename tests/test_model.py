@@ -1,6 +1,7 @@
 """Hand-worked checks of the reference models and of the committed test cases."""
 
 import pathlib
+import random
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -172,6 +173,19 @@ def test_lanes_never_conflict_without_ingest():
     block = alloc_model.Block(sites, lanes=8, measure_cycles=8, ingest=False)
     block.run()
     assert block.sustained_rate() == 0.5
+
+
+# Case generator
+
+def test_boundary_sites_straddle_the_tolerance():
+    window = gen_cases.Window(site(), left=9, right=20, cd=704, several=False, choice=False)
+    sites = gen_cases.boundary_sites(random.Random(7), [window], [5], 24)
+    kinds = {(abs(704 - s.nominal) - s.tolerance, s.nominal > 704) for s in sites}
+    assert kinds == {(offset, above) for offset in (-1, 0, 1) for above in (False, True)}
+    assert all(0 <= s.tolerance <= 4095 and 0 <= s.nominal <= 0xFFFF for s in sites)
+    outcome = cdm.run(stream(line_beats(CAPTURED, REFERENCE)), stream([cdm.encode_site(s) for s in sites]))
+    flags = [cdm.unpack_result(word)["out_of_tol"] for word in outcome.results]
+    assert flags == [int(abs(704 - s.nominal) > s.tolerance) for s in sites]
 
 
 # Committed cases
