@@ -239,10 +239,11 @@ module cdm
   logic [LANES-1:0][3:0]           lane_in_bank;
   logic [LANES-1:0]                lane_res_valid;
   logic [LANES-1:0][TAG_BITS-1:0]  lane_res_tag;
-  logic [LANES-1:0][63:0]          lane_res_word;
+  logic [LANES-1:0][15:0]          lane_res_cd;
+  logic [LANES-1:0][15:0]          lane_res_bias;
+  logic [LANES-1:0]                lane_res_no_edge;
   logic [LANES-1:0]                lane_res_hold;
   logic [LANES-1:0]                lane_res_buffer;
-  logic [LANES-1:0]                lane_res_measured;
   // The collector selects the copied lane itself.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANE_BITS-1:0]            copy_lane;
@@ -273,8 +274,6 @@ module cdm
       .disp_valid     (disp_valid[i]),
       .disp_desc      (disp_desc),
       .disp_tag       (disp_tag),
-      .disp_site      (disp_site),
-      .disp_tile      (disp_tile),
       .disp_half      (disp_half),
       .desc_ready     (lane_desc_ready[i]),
       .threshold      (threshold),
@@ -289,10 +288,11 @@ module cdm
       .in_bank        (lane_in_bank[i]),
       .res_valid      (lane_res_valid[i]),
       .res_tag        (lane_res_tag[i]),
-      .res_word       (lane_res_word[i]),
+      .res_cd         (lane_res_cd[i]),
+      .res_bias       (lane_res_bias[i]),
+      .res_no_edge    (lane_res_no_edge[i]),
       .res_hold       (lane_res_hold[i]),
       .res_buffer     (lane_res_buffer[i]),
-      .res_measured   (lane_res_measured[i]),
       .copy_buffer    (copy_buffer),
       .copy_word      (copy_word),
       .copy_data      (lane_copy_data[i]),
@@ -320,12 +320,18 @@ module cdm
   cdm_collect u_collect (
     .clk               (clk),
     .rst               (rst),
+    .disp_valid        (disp_valid),
+    .disp_tag          (disp_tag),
+    .disp_site         (disp_site),
+    .disp_tile         (disp_tile),
+    .disp_desc         (disp_desc),
     .lane_res_valid    (lane_res_valid),
     .lane_res_tag      (lane_res_tag),
-    .lane_res_word     (lane_res_word),
+    .lane_res_cd       (lane_res_cd),
+    .lane_res_bias     (lane_res_bias),
+    .lane_res_no_edge  (lane_res_no_edge),
     .lane_res_hold     (lane_res_hold),
     .lane_res_buffer   (lane_res_buffer),
-    .lane_res_measured (lane_res_measured),
     .copy_lane         (copy_lane),
     .copy_buffer       (copy_buffer),
     .copy_word         (copy_word),

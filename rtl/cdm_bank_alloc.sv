@@ -32,7 +32,6 @@ module cdm_bank_alloc
   logic [LANES-1:0]            granted_q;
   logic [LANES-1:0]            reload_empty_q;
   logic [LANES-1:0]            reload_last_q;
-  logic [LANES-1:0][12:0]      fetch_origin_q;
   logic [LANES-1:0]            fetch_ack_q;
   logic [LANES-1:0][12:0]      origin_q;
   logic [LANES-1:0][3:0]       grant_bank_q;
@@ -144,12 +143,13 @@ module cdm_bank_alloc
 
   // The new origin is taken one cycle after fetch_ack, because the grant in the
   // fetch_ack cycle still belongs to the old site and reads origin_q in stage A.
+  // A lane loads its next origin no earlier than the end of that cycle, so the
+  // origin is read straight from the lane port.
   always_ff @(posedge clk) begin
-    fetch_origin_q <= fetch_origin;
     fetch_ack_q <= fetch_ack;
     for (int lane = 0; lane < LANES; lane++) begin
       if (fetch_ack_q[lane]) begin
-        origin_q[lane] <= fetch_origin_q[lane];
+        origin_q[lane] <= fetch_origin[lane];
       end
     end
   end

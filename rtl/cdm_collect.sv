@@ -1,23 +1,30 @@
-// Collector. Lanes write their results into a 32-entry reorder buffer at the site's
-// tag, and the oldest result retires into the result output register when it has
-// arrived, the register is free or being read, and the statistics unit can take a
-// measured site. An out-of-tolerance site is copied from its lane's buffer to the
-// profile store while the store has room, and its buffer is then released. No result
-// retires while a copy runs.
+// Collector. The dispatcher's hand-over fills a site table at the site's tag with
+// what the descriptor already tells us, and the lane later writes its measurement
+// into the reorder buffer at the same tag. The oldest result retires into the result
+// output register when it has arrived, the register is free or being read, and the
+// statistics unit can take a measured site. An out-of-tolerance site is copied from
+// its lane's buffer to the profile store while the store has room, and its buffer is
+// then released. No result retires while a copy runs.
 module cdm_collect
   import cdm_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic [LANES-1:0]                disp_valid,
+  input  logic [TAG_BITS-1:0]             disp_tag,
+  input  logic [8:0]                      disp_site,
+  input  logic [7:0]                      disp_tile,
+  // nominal, tolerance, reserved bits and null flag are not needed here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]                     disp_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES-1:0]                lane_res_valid,
   input  logic [LANES-1:0][TAG_BITS-1:0]  lane_res_tag,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // bit 61 is set here and bits 63:62 are reserved
-  input  logic [LANES-1:0][63:0]          lane_res_word,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES-1:0][15:0]          lane_res_cd,
+  input  logic [LANES-1:0][15:0]          lane_res_bias,
+  input  logic [LANES-1:0]                lane_res_no_edge,
   input  logic [LANES-1:0]                lane_res_hold,
   input  logic [LANES-1:0]                lane_res_buffer,
-  input  logic [LANES-1:0]                lane_res_measured,
   output logic [LANE_BITS-1:0]            copy_lane,
   output logic                            copy_buffer,
   output logic [2:0]                      copy_word,
@@ -42,38 +49,70 @@ module cdm_collect
   output logic                            copy_idle
 );
 
+  // site table
+  // Sites of a tile are handed over in list order and retire in tag order, so
+  // the table marks the first site of each tile and the site index is counted
+  // again at retirement.
+  logic [ROB_DEPTH-1:0]                site_first;
+  logic [ROB_DEPTH-1:0][7:0]           site_tile;
+  logic [ROB_DEPTH-1:0][7:0]           site_field;
+  logic [ROB_DEPTH-1:0]                site_orient;
+  logic [ROB_DEPTH-1:0]                site_window_error;
+  logic [ROB_DEPTH-1:0][LANE_BITS-1:0] site_lane;
+  logic [LANE_BITS-1:0]                disp_lane;
+
+  always_comb begin
+    disp_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      disp_lane = disp_lane | ({LANE_BITS{disp_valid[l]}} & LANE_BITS'(l));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ROB_DEPTH; e++) begin
+      if (|disp_valid && disp_tag == TAG_BITS'(e)) begin
+        site_first[e] <= disp_site == 9'd0;
+        site_tile[e] <= disp_tile;
+        site_field[e] <= disp_desc[19:12];
+        site_orient[e] <= disp_desc[11];
+        site_window_error[e] <= disp_desc[11] ? disp_desc[10:6] > 5'd16 : disp_desc[5:0] > 6'd48;
+        site_lane[e] <= disp_lane;
+      end
+    end
+  end
+
   // reorder buffer
   logic [ROB_DEPTH-1:0]                rob_valid;
-  logic [ROB_DEPTH-1:0][60:0]          rob_word;
+  logic [ROB_DEPTH-1:0][15:0]          rob_cd;
+  logic [ROB_DEPTH-1:0][15:0]          rob_bias;
+  logic [ROB_DEPTH-1:0]                rob_no_edge;
   logic [ROB_DEPTH-1:0]                rob_hold;
   logic [ROB_DEPTH-1:0]                rob_buffer;
-  logic [ROB_DEPTH-1:0]                rob_measured;
-  logic [ROB_DEPTH-1:0][LANE_BITS-1:0] rob_lane;
 
   // lane writes
   logic [ROB_DEPTH-1:0]                write_hit;
-  logic [ROB_DEPTH-1:0][60:0]          write_word;
+  logic [ROB_DEPTH-1:0][15:0]          write_cd;
+  logic [ROB_DEPTH-1:0][15:0]          write_bias;
+  logic [ROB_DEPTH-1:0]                write_no_edge;
   logic [ROB_DEPTH-1:0]                write_hold;
   logic [ROB_DEPTH-1:0]                write_buffer;
-  logic [ROB_DEPTH-1:0]                write_measured;
-  logic [ROB_DEPTH-1:0][LANE_BITS-1:0] write_lane;
 
   always_comb begin
     write_hit = '0;
-    write_word = '0;
+    write_cd = '0;
+    write_bias = '0;
+    write_no_edge = '0;
     write_hold = '0;
     write_buffer = '0;
-    write_measured = '0;
-    write_lane = '0;
     for (int e = 0; e < ROB_DEPTH; e++) begin
       for (int l = 0; l < LANES; l++) begin
         if (lane_res_valid[l] && lane_res_tag[l] == TAG_BITS'(e)) begin
           write_hit[e] = 1'b1;
-          write_word[e] = write_word[e] | lane_res_word[l][60:0];
+          write_cd[e] = write_cd[e] | lane_res_cd[l];
+          write_bias[e] = write_bias[e] | lane_res_bias[l];
+          write_no_edge[e] = write_no_edge[e] | lane_res_no_edge[l];
           write_hold[e] = write_hold[e] | lane_res_hold[l];
           write_buffer[e] = write_buffer[e] | lane_res_buffer[l];
-          write_measured[e] = write_measured[e] | lane_res_measured[l];
-          write_lane[e] = write_lane[e] | LANE_BITS'(l);
         end
       end
     end
@@ -82,11 +121,11 @@ module cdm_collect
   always_ff @(posedge clk) begin
     for (int e = 0; e < ROB_DEPTH; e++) begin
       if (write_hit[e]) begin
-        rob_word[e] <= write_word[e];
+        rob_cd[e] <= write_cd[e];
+        rob_bias[e] <= write_bias[e];
+        rob_no_edge[e] <= write_no_edge[e];
         rob_hold[e] <= write_hold[e];
         rob_buffer[e] <= write_buffer[e];
-        rob_measured[e] <= write_measured[e];
-        rob_lane[e] <= write_lane[e];
       end
     end
   end
@@ -94,18 +133,35 @@ module cdm_collect
   // head of the buffer
   logic [TAG_BITS-1:0]  head;
   logic                 head_valid;
-  logic [60:0]          head_word;
+  logic                 head_first;
+  logic [7:0]           head_tile;
+  logic [7:0]           head_field;
+  logic                 head_orient;
+  logic                 head_window_error;
+  logic [LANE_BITS-1:0] head_lane;
+  logic [15:0]          head_cd;
+  logic [15:0]          head_bias;
+  logic                 head_no_edge;
   logic                 head_hold;
   logic                 head_buffer;
   logic                 head_measured;
-  logic [LANE_BITS-1:0] head_lane;
+  logic [8:0]           head_site;
+  logic [8:0]           site_count;
 
   assign head_valid = rob_valid[head];
-  assign head_word = rob_word[head];
+  assign head_first = site_first[head];
+  assign head_tile = site_tile[head];
+  assign head_field = site_field[head];
+  assign head_orient = site_orient[head];
+  assign head_window_error = site_window_error[head];
+  assign head_lane = site_lane[head];
+  assign head_cd = rob_cd[head];
+  assign head_bias = rob_bias[head];
+  assign head_no_edge = rob_no_edge[head];
   assign head_hold = rob_hold[head];
   assign head_buffer = rob_buffer[head];
-  assign head_measured = rob_measured[head];
-  assign head_lane = rob_lane[head];
+  assign head_measured = !head_no_edge && !head_window_error;
+  assign head_site = head_first ? 9'd0 : site_count;
 
   // retirement
   // res_ready comes straight from the pin and is kept last in these terms, because it
@@ -122,9 +178,9 @@ module cdm_collect
   assign result_free = ~res_valid | res_ready;
   assign retire_now = head_ready & result_free;
   assign st_valid = head_valid & ~copy_busy & head_measured & result_free;
-  assign st_field = head_word[24:17];
-  assign st_orient = head_word[25];
-  assign st_bias = head_word[57:42];
+  assign st_field = head_field;
+  assign st_orient = head_orient;
+  assign st_bias = head_bias;
 
   assign store_profile = (pf_count < 7'd64);
   assign start_copy = retire_now & head_hold & store_profile;
@@ -134,6 +190,7 @@ module cdm_collect
     if (rst) begin
       rob_valid <= '0;
       head <= '0;
+      site_count <= '0;
       retire <= 1'b0;
     end else begin
       for (int e = 0; e < ROB_DEPTH; e++) begin
@@ -145,6 +202,7 @@ module cdm_collect
       end
       if (retire_now) begin
         head <= head + 1'b1;
+        site_count <= head_site + 9'd1;
       end
       retire <= retire_now;
     end
@@ -159,9 +217,12 @@ module cdm_collect
     end
   end
 
+  // A site without a measured CD reports zero CD and bias.
   always_ff @(posedge clk) begin
     if (retire_now) begin
-      res_data[61:0] <= {head_hold & store_profile, head_word};
+      res_data[61:0] <= {head_hold & store_profile, head_window_error, head_no_edge, head_hold,
+                         {16{head_measured}} & head_bias, {16{head_measured}} & head_cd,
+                         head_orient, head_field, head_tile, head_site};
     end
   end
 

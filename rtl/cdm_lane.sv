@@ -10,13 +10,11 @@ module cdm_lane
   input  logic                rst,
 
   input  logic                disp_valid,
-  // reserved bits and null flag unused
+  // The collector keeps the field, and the reserved bits and null flag are unused.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]         disp_desc,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TAG_BITS-1:0] disp_tag,
-  input  logic [8:0]          disp_site,
-  input  logic [7:0]          disp_tile,
   input  logic                disp_half,
   output logic                desc_ready,
 
@@ -35,10 +33,11 @@ module cdm_lane
 
   output logic                res_valid,
   output logic [TAG_BITS-1:0] res_tag,
-  output logic [63:0]         res_word,
+  output logic [15:0]         res_cd,
+  output logic [15:0]         res_bias,
+  output logic                res_no_edge,
   output logic                res_hold,
   output logic                res_buffer,
-  output logic                res_measured,
 
   input  logic                copy_buffer,
   input  logic [2:0]          copy_word,
@@ -63,13 +62,10 @@ module cdm_lane
   logic [5:0]              next_bx;
   logic [4:0]              next_by;
   logic                    next_orient;
-  logic [7:0]              next_field;
   logic [15:0]             next_nominal;
   logic [11:0]             next_tolerance;
   logic                    next_window_error;
   logic [TAG_BITS-1:0]     next_tag;
-  logic [8:0]              next_site;
-  logic [7:0]              next_tile;
   logic                    next_half;
 
   logic                    fetch_valid;
@@ -83,9 +79,6 @@ module cdm_lane
   logic                    window_result;
 
   logic [TAG_BITS-1:0]     info_tag [2];
-  logic [8:0]              info_site [2];
-  logic [7:0]              info_tile [2];
-  logic [7:0]              info_field [2];
   logic [1:0]              info_orient;
   logic [15:0]             info_nominal [2];
   logic [11:0]             info_tolerance [2];
@@ -103,8 +96,6 @@ module cdm_lane
   logic [1:0][7:0]         maximum;
   logic [1:0][1:0][31:0][7:0] profile;
   logic                    measure_buffer;
-
-  logic [60:0]             result;
 
   logic                    measure_done;
   logic [15:0]             measure_cd;
@@ -128,13 +119,10 @@ module cdm_lane
       next_bx <= disp_desc[5:0];
       next_by <= disp_desc[10:6];
       next_orient <= disp_desc[11];
-      next_field <= disp_desc[19:12];
       next_nominal <= disp_desc[35:20];
       next_tolerance <= disp_desc[47:36];
       next_window_error <= disp_desc[11] ? disp_desc[10:6] > 5'd16 : disp_desc[5:0] > 6'd48;
       next_tag <= disp_tag;
-      next_site <= disp_site;
-      next_tile <= disp_tile;
       next_half <= disp_half;
     end
   end
@@ -163,6 +151,8 @@ module cdm_lane
     end
   end
 
+  // The allocator reads the origin once more in the cycle after fetch_ack. A
+  // start can come in that cycle at the earliest, so the origin holds until its end.
   always_ff @(posedge clk) begin
     if (start) begin
       fetch_origin_hold <= {next_half, next_orient, next_by, next_bx};
@@ -177,9 +167,6 @@ module cdm_lane
     for (int buffer = 0; buffer < 2; buffer++) begin
       if (start && alloc_buffer == 1'(buffer)) begin
         info_tag[buffer] <= next_tag;
-        info_site[buffer] <= next_site;
-        info_tile[buffer] <= next_tile;
-        info_field[buffer] <= next_field;
         info_orient[buffer] <= next_orient;
         info_nominal[buffer] <= next_nominal;
         info_tolerance[buffer] <= next_tolerance;
@@ -342,25 +329,16 @@ module cdm_lane
   end
 
   // The result fields are valid only with res_valid, so they load every cycle.
+  // CD and bias are passed on raw, and the collector clears them for a site
+  // without a measured CD.
   always_ff @(posedge clk) begin
-    if (measure_done) begin
-      res_tag <= info_tag[measure_buffer];
-      result <= {1'b0, measure_no_edge, measure_out_of_tol, measure_bias, measure_cd,
-                 info_orient[measure_buffer], info_field[measure_buffer],
-                 info_tile[measure_buffer], info_site[measure_buffer]};
-      res_hold <= measure_out_of_tol;
-      res_buffer <= measure_buffer;
-      res_measured <= !measure_no_edge;
-    end else begin
-      res_tag <= next_tag;
-      result <= {1'b1, 1'b0, 1'b0, 16'd0, 16'd0, next_orient, next_field, next_tile, next_site};
-      res_hold <= 1'b0;
-      res_buffer <= 1'b0;
-      res_measured <= 1'b0;
-    end
+    res_tag <= measure_done ? info_tag[measure_buffer] : next_tag;
+    res_cd <= measure_cd;
+    res_bias <= measure_bias;
+    res_no_edge <= measure_done && measure_no_edge;
+    res_hold <= measure_done && measure_out_of_tol;
+    res_buffer <= measure_done && measure_buffer;
   end
-
-  assign res_word = {3'b000, result};
 
   // profile copy-out
   assign copy_data = profile[copy_buffer][copy_word[2]][{copy_word[1:0], 3'b000} +: 8];

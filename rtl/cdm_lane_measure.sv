@@ -1,9 +1,10 @@
 // Edge location, interpolation, CD, bias and tolerance of one site. A site
 // enters with start once its buffer holds all sixteen words, and its result
 // is on the outputs while done is high, eight cycles later. The four edges
-// are found in stages 2 and 3 and interpolated by their own dividers in
-// stages 4 and 5. Sites are at least sixteen cycles apart, so the captured
-// CD and the bias take turns on one scale multiplier.
+// are found in stages 2 and 3. The captured edges are interpolated in stages
+// 4 and 5, and each reference edge, which only the bias needs, reuses one
+// division step over stages 4 to 6. Sites are at least sixteen cycles apart,
+// so the captured CD and the bias take turns on one scale multiplier.
 module cdm_lane_measure (
   input  logic                  clk,
   input  logic                  rst,
@@ -68,22 +69,35 @@ module cdm_lane_measure (
   logic [1:0][1:0][9:0]  setup_triple;
   logic [1:0][1:0][5:0]  setup_bits;
   logic [1:0][1:0]       setup_exact;
-  logic [1:0][1:0][1:0]  first_quotient;
-  logic [1:0][1:0][7:0]  first_remainder;
-  logic [1:0][1:0][7:0]  middle_remainder;
-  logic [1:0][1:0][1:0]  middle_quotient;
-  logic [1:0][1:0][7:0]  middle_divisor;
-  logic [1:0][1:0]       middle_exact;
-  logic [1:0][1:0][9:0]  middle_triple;
-  logic [1:0][1:0][3:0]  middle_bits;
-  logic [1:0][1:0][1:0]  second_quotient;
-  logic [1:0][1:0][7:0]  second_remainder;
-  logic [1:0][1:0][1:0]  third_quotient;
+  logic [1:0][1:0]       first_quotient;
+  logic [1:0][7:0]       first_remainder;
+  logic [1:0][7:0]       middle_remainder;
+  logic [1:0][1:0]       middle_quotient;
+  logic [1:0][7:0]       middle_divisor;
+  logic [1:0][9:0]       middle_triple;
+  logic [1:0]            middle_exact;
+  logic [1:0][1:0]       second_quotient;
+  logic [1:0][7:0]       second_remainder;
+  logic [1:0][1:0]       third_quotient;
+  logic [1:0][7:0]       reference_step_remainder;
+  logic [1:0][1:0]       reference_step_bits;
+  logic [1:0][7:0]       reference_step_divisor;
+  logic [1:0][9:0]       reference_step_triple;
+  logic [1:0][1:0]       reference_step_quotient;
+  // The remainder after the last reference step is not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][7:0]       reference_step_remainder_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][7:0]       reference_remainder;
+  logic [1:0][3:0]       reference_quotient;
+  logic [1:0][7:0]       reference_divisor;
+  logic [1:0][9:0]       reference_triple;
+  logic [1:0]            reference_exact;
   logic [1:0][1:0][6:0]  fraction;
 
   logic [1:0][4:0]       edge_distance;
   logic [10:0]           raw_captured;
-  logic [11:0]           raw_bias_next;
+  logic [11:0]           bias_partial;
   logic [11:0]           raw_bias;
   logic [11:0]           multiplier;
   logic [15:0]           scale_hold;
@@ -285,39 +299,67 @@ module cdm_lane_measure (
     end
   end
 
-  // three radix-4 steps per edge, one in stage 4 and two in stage 5
-  for (genvar image = 0; image < 2; image++) begin : g_image
-    for (genvar side = 0; side < 2; side++) begin : g_side
-      cdm_lane_divide u_first (
-        .remainder_in  (setup_high[image][side]),
-        .bits          (setup_bits[image][side][5:4]),
-        .divisor       (setup_divisor[image][side]),
-        .triple        (setup_triple[image][side]),
-        .quotient      (first_quotient[image][side]),
-        .remainder_out (first_remainder[image][side])
-      );
+  // division steps
+  // A captured edge takes one radix-4 step in stage 4 and two in stage 5, in
+  // time for the CD. A reference edge is needed only for the bias in stage 7,
+  // so it runs one step in each of stages 4, 5 and 6 and reuses that step.
+  for (genvar side = 0; side < 2; side++) begin : g_captured
+    cdm_lane_divide u_first (
+      .remainder_in  (setup_high[CAPTURED][side]),
+      .bits          (setup_bits[CAPTURED][side][5:4]),
+      .divisor       (setup_divisor[CAPTURED][side]),
+      .triple        (setup_triple[CAPTURED][side]),
+      .quotient      (first_quotient[side]),
+      .remainder_out (first_remainder[side])
+    );
 
-      cdm_lane_divide u_second (
-        .remainder_in  (middle_remainder[image][side]),
-        .bits          (middle_bits[image][side][3:2]),
-        .divisor       (middle_divisor[image][side]),
-        .triple        (middle_triple[image][side]),
-        .quotient      (second_quotient[image][side]),
-        .remainder_out (second_remainder[image][side])
-      );
+    cdm_lane_divide u_second (
+      .remainder_in  (middle_remainder[side]),
+      .bits          (setup_bits[CAPTURED][side][3:2]),
+      .divisor       (middle_divisor[side]),
+      .triple        (middle_triple[side]),
+      .quotient      (second_quotient[side]),
+      .remainder_out (second_remainder[side])
+    );
 
-      // The final remainder is not needed.
-      /* verilator lint_off PINCONNECTEMPTY */
-      cdm_lane_divide u_third (
-        .remainder_in  (second_remainder[image][side]),
-        .bits          (middle_bits[image][side][1:0]),
-        .divisor       (middle_divisor[image][side]),
-        .triple        (middle_triple[image][side]),
-        .quotient      (third_quotient[image][side]),
-        .remainder_out ()
-      );
-      /* verilator lint_on PINCONNECTEMPTY */
+    // The final remainder is not needed.
+    /* verilator lint_off PINCONNECTEMPTY */
+    cdm_lane_divide u_third (
+      .remainder_in  (second_remainder[side]),
+      .bits          (setup_bits[CAPTURED][side][1:0]),
+      .divisor       (middle_divisor[side]),
+      .triple        (middle_triple[side]),
+      .quotient      (third_quotient[side]),
+      .remainder_out ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      if (stage[4]) begin
+        reference_step_remainder[side] = setup_high[REFERENCE][side];
+        reference_step_bits[side] = setup_bits[REFERENCE][side][5:4];
+        reference_step_divisor[side] = setup_divisor[REFERENCE][side];
+        reference_step_triple[side] = setup_triple[REFERENCE][side];
+      end else begin
+        reference_step_remainder[side] = reference_remainder[side];
+        reference_step_bits[side] = stage[5] ? setup_bits[REFERENCE][side][3:2] : setup_bits[REFERENCE][side][1:0];
+        reference_step_divisor[side] = reference_divisor[side];
+        reference_step_triple[side] = reference_triple[side];
+      end
     end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_reference
+    cdm_lane_divide u_step (
+      .remainder_in  (reference_step_remainder[side]),
+      .bits          (reference_step_bits[side]),
+      .divisor       (reference_step_divisor[side]),
+      .triple        (reference_step_triple[side]),
+      .quotient      (reference_step_quotient[side]),
+      .remainder_out (reference_step_remainder_next[side])
+    );
   end
 
   // The right edge lies 16 segments beyond its offset, so the distance
@@ -326,50 +368,60 @@ module cdm_lane_measure (
     if (stage[4]) begin
       edge_distance[REFERENCE] <= {1'b1, reference_offset[RIGHT]} - {1'b0, reference_offset[LEFT]};
       edge_distance[CAPTURED] <= {1'b1, captured_offset[RIGHT]} - {1'b0, captured_offset[LEFT]};
+      reference_divisor <= setup_divisor[REFERENCE];
+      reference_triple <= setup_triple[REFERENCE];
+      reference_exact <= setup_exact[REFERENCE];
     end
     middle_remainder <= first_remainder;
     middle_quotient <= first_quotient;
-    middle_divisor <= setup_divisor;
-    middle_exact <= setup_exact;
+    middle_divisor <= setup_divisor[CAPTURED];
+    middle_exact <= setup_exact[CAPTURED];
+    reference_remainder <= reference_step_remainder_next;
+    for (int side = 0; side < 2; side++) begin
+      reference_quotient[side] <= {reference_quotient[side][1:0], reference_step_quotient[side]};
+    end
   end
 
-  // last two division steps (stage 5)
-  // The triple divisor and the low bits are formed again here rather than
-  // carried in registers.
+  // The triple divisor of a captured edge is formed again in stage 5 rather
+  // than carried in a register.
   always_comb begin
-    for (int image = 0; image < 2; image++) begin
-      for (int side = 0; side < 2; side++) begin
-        middle_triple[image][side] = {1'b0, middle_divisor[image][side], 1'b0} + {2'b00, middle_divisor[image][side]};
-        middle_bits[image][side] = edge_rising[side] ? level[image][5:2] : falling_bits[image][3:0];
-      end
+    for (int side = 0; side < 2; side++) begin
+      middle_triple[side] = {1'b0, middle_divisor[side], 1'b0} + {2'b00, middle_divisor[side]};
     end
   end
 
   // A rising edge with 256b == t lies at q = 64, where the 6-bit division
   // would overflow.
   always_ff @(posedge clk) begin
-    for (int image = 0; image < 2; image++) begin
-      for (int side = 0; side < 2; side++) begin
-        if (middle_exact[image][side]) begin
-          fraction[image][side] <= 7'd64;
+    for (int side = 0; side < 2; side++) begin
+      if (stage[5]) begin
+        if (middle_exact[side]) begin
+          fraction[CAPTURED][side] <= 7'd64;
         end else begin
-          fraction[image][side] <= {1'b0, middle_quotient[image][side], second_quotient[image][side],
-                                    third_quotient[image][side]};
+          fraction[CAPTURED][side] <= {1'b0, middle_quotient[side], second_quotient[side], third_quotient[side]};
+        end
+      end
+      if (stage[6]) begin
+        if (reference_exact[side]) begin
+          fraction[REFERENCE][side] <= 7'd64;
+        end else begin
+          fraction[REFERENCE][side] <= {1'b0, reference_quotient[side], reference_step_quotient[side]};
         end
       end
     end
   end
 
-  // raw CD and raw bias in 1/64 pixel (stage 6)
+  // raw CD (stage 6) and raw bias (stage 7) in 1/64 pixel
   assign raw_captured = {edge_distance[CAPTURED], 6'd0} + {4'd0, fraction[CAPTURED][RIGHT]}
                         - {4'd0, fraction[CAPTURED][LEFT]};
-  assign raw_bias_next = {1'b0, edge_distance[CAPTURED], 6'd0} + {5'd0, fraction[CAPTURED][RIGHT]}
-                         - {5'd0, fraction[CAPTURED][LEFT]} - {1'b0, edge_distance[REFERENCE], 6'd0}
-                         - {5'd0, fraction[REFERENCE][RIGHT]} + {5'd0, fraction[REFERENCE][LEFT]};
 
+  // The reference fractions arrive at the end of stage 6, so the rest of the
+  // raw bias is formed in stage 6 to keep stage 7 short.
   always_ff @(posedge clk) begin
-    raw_bias <= raw_bias_next;
+    bias_partial <= {1'b0, raw_captured} - {1'b0, edge_distance[REFERENCE], 6'd0};
   end
+
+  assign raw_bias = bias_partial - {5'd0, fraction[REFERENCE][RIGHT]} + {5'd0, fraction[REFERENCE][LEFT]};
 
   // The scale is held for both products so that the bias uses one value.
   always_ff @(posedge clk) begin
@@ -428,9 +480,10 @@ module cdm_lane_measure (
     end
   end
 
+  // The collector clears CD and bias of a site without edges.
   assign no_edge = missing;
-  assign cd = missing ? 16'd0 : cd_saturated;
-  assign bias = missing ? 16'd0 : bias_clamped;
+  assign cd = cd_saturated;
+  assign bias = bias_clamped;
   assign out_of_tol = !missing && out_of_range;
 
 endmodule
