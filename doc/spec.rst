@@ -5,13 +5,13 @@ Ogbomosho-CDM specification
 Ogbomosho-CDM is the critical-dimension map extractor of one sensor swath
 slice. It takes a stream of captured and reference pixels, finds the gauge
 sites that the recipe lists for each tile, measures the linewidth at each
-site in eight measurement lanes, reports one result per site in site order
+site in ``LANES`` measurement lanes, reports one result per site in site order
 and keeps per-field statistics. The ASIC carries eight copies of the block,
 so every square micron counts eight times.
 
 The block is flat, in ASAP7, on a 1.125 GHz core clock ``clk`` (888.9 ps)
 and a 100 MHz configuration ring clock ``ring_clk``. The sizing parameter
-``LANES`` in the package ``cdm_pkg`` is 8 (see Sizing below).
+``LANES`` in the package ``cdm_pkg`` is 6 (see Sizing below).
 
 Normal operation
 ================
@@ -29,9 +29,10 @@ in tag order to the result port and the statistics unit, and copies the
 profiles of out-of-tolerance sites into the profile store.
 
 With no bank conflicts a lane measures one site every 16 cycles, so
-``LANES`` lanes give ``LANES``/16 sites per cycle (0.5 at 8 lanes, 562.5
-Msites/s). A tile of 512 sites then takes 1024 cycles, the same as its 1024
-pixel beats, so a workload at full pixel rate keeps every lane busy.
+``LANES`` lanes give ``LANES``/16 sites per cycle (0.375 at 6 lanes, 422
+Msites/s). A tile of 512 sites then takes about 1365 cycles, longer than
+its 1024 pixel beats, so at full pixel rate the pixel sender is held back
+and every lane stays busy.
 
 Units
 =====
@@ -351,9 +352,16 @@ head of the lane. Words arrive in the order of their grants, so the lane
 fills one buffer with sixteen words and then the next.
 
 While a buffer fills the lane keeps each image's minimum and maximum. The
-measurement must end within 8 cycles of the last word, so that two buffers
-sustain one site every 16 cycles: a buffer is busy for 16 fetch cycles, 6
-of latency, at most 8 of measurement and one of release.
+measurement ends 9 cycles after the last word. A buffer is then busy for 16
+fetch cycles, 6 of latency, 9 of measurement and one of release, 32 in all,
+so two buffers still sustain one site every 16 cycles as long as a freed
+buffer is claimed in the cycle of the other buffer's last grant.
+
+The first plan gave the measurement 8 cycles. After placement its captured
+edge division and its tolerance test missed the slow corner by up to 300 ps,
+so we gave it a ninth stage. The cycle model puts the cost at 3 points of
+site rate (94.7% of LANES/16 at 6 lanes with full ingest, against 97.6% at
+8 cycles), well above the 80% target.
 
 The lane writes the result to the collector with the site's tag. A measured
 site within tolerance frees its buffer at once. An out-of-tolerance site
@@ -500,9 +508,28 @@ a new site.
 Sizing
 ======
 
-The estimate was 50,000 cells with ``LANES`` = 8. The first synthesis sets
-``LANES`` between 6 and 8 to come nearest 50,000 cells. The count and the
-setting are recorded with the run that gave them.
+The plan estimated 50,000 cells with ``LANES`` = 8, and allowed 6 to 8
+lanes after the first synthesis. The first synthesis came out far larger
+(run record ``runs/sizing.rst``):
+
+==========================  ===========  ===========
+unit                        cells        share at 6
+==========================  ===========  ===========
+one lane                    12,400       6 x 12,400
+collector                   14,700
+crossbar                    8,800
+allocator                   4,200
+16 banks                    6,300
+the rest                    10,800
+==========================  ===========  ===========
+
+That is about 144,000 cells at 8 lanes and 119,000 at 6 in the unit-level
+synthesis, and 142,207 cells at 6 lanes in the project's own synthesis. No
+setting comes near 50,000, so ``LANES`` is 6, the nearest. The lanes
+dominate because each holds two profile buffers of 512 bits and a
+measurement pipeline. The collector was then narrowed (its reorder buffer
+keeps only CD, bias and flags), which brought the project's synthesis to
+133,996 cells.
 
 Timing budget
 =============
