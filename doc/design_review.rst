@@ -15,7 +15,7 @@ Findings of the first review
 item  severity  failing case                                         fix                                                  covered by
 ====  ========  ===================================================  ===================================================  ===========================================
 R1    high      Two profile buffers held for 16 fetch, 6 latency,    Min and max are kept while the buffer fills, the     Model site rate (runs/model-site-rate),
-                16 measurement and 2 retire cycles give 2 sites per  measurement ends within 8 cycles of the last word,   ``conflict_free``, ``workload`` figure
+                16 measurement and 2 retire cycles give 2 sites per  measurement ends 9 cycles after the last word,      ``conflict_free``, ``workload`` figure
                 40 cycles per lane, 80% of LANES/16 before any       the lane applies scale and tolerance itself and      ``site_rate_pct``
                 conflict.                                            frees the buffer at once.
 R2    high      A registered ``res_ready`` loses a result when       ``res_ready`` is the one unregistered input and      ``backpressure``

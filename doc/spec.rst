@@ -359,9 +359,12 @@ buffer is claimed in the cycle of the other buffer's last grant.
 
 The first plan gave the measurement 8 cycles. After placement its captured
 edge division and its tolerance test missed the slow corner by up to 300 ps,
-so we gave it a ninth stage. The cycle model puts the cost at 3 points of
-site rate (94.7% of LANES/16 at 6 lanes with full ingest, against 97.6% at
-8 cycles), well above the 80% target.
+so we gave it a ninth stage. A buffer whose site is within tolerance is
+claimed again in the cycle its measurement ends, so the turnaround stays at
+32 cycles and the testbench's workload rate barely moved (97.43% of
+LANES/16, against 97.46% with 8 stages). The cycle model, which claims a
+buffer one cycle after its release, puts the cost at 3 points (94.7%
+against 97.6% at 6 lanes with full ingest).
 
 The lane writes the result to the collector with the site's tag. A measured
 site within tolerance frees its buffer at once. An out-of-tolerance site

@@ -74,6 +74,7 @@ module cdm_lane
   buffer_state_t           state [2];
   logic [1:0]              filling;
   logic [1:0]              free;
+  logic [1:0]              available;
   logic                    alloc_buffer;
   logic                    start;
   logic                    window_result;
@@ -87,7 +88,9 @@ module cdm_lane
 
   logic [63:0]             in_data;
   logic                    fill_buffer;
-  logic                    fill_orient;
+  logic                    orient_load;
+  logic                    orient_value;
+  logic [1:0]              fill_orient;
   logic [3:0]              word_count;
   logic [3:0]              word;
   logic                    last_word;
@@ -96,6 +99,8 @@ module cdm_lane
   logic [1:0][7:0]         maximum;
   logic [1:0][1:0][31:0][7:0] profile;
   logic                    measure_buffer;
+  logic [1:0][7:0]         measure_select;
+  logic [1:0][31:0][7:0]   measure_samples;
 
   logic                    measure_done;
   logic [15:0]             measure_cd;
@@ -130,15 +135,20 @@ module cdm_lane
   assign desc_ready = next_empty;
 
   // site start
+  // A buffer whose measurement ends within tolerance can be claimed in that
+  // same cycle. The site's fetch request then rises in the next cycle, which
+  // is the other buffer's last grant when the lane runs back to back.
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       filling[buffer] = state[buffer] == FILL;
       free[buffer] = state[buffer] == FREE;
+      available[buffer] = free[buffer] || (state[buffer] == MEASURE && measure_done
+                                           && measure_buffer == 1'(buffer) && !measure_out_of_tol);
     end
   end
 
-  assign alloc_buffer = !free[0];
-  assign start = !next_empty && !next_window_error && !fetch_valid && free[alloc_buffer];
+  assign alloc_buffer = !available[0];
+  assign start = !next_empty && !next_window_error && !fetch_valid && available[alloc_buffer];
   assign window_result = !next_empty && next_window_error && !measure_done;
 
   always_ff @(posedge clk) begin
@@ -208,8 +218,8 @@ module cdm_lane
     logic [3:0][7:0] bytes;
     for (int image = 0; image < 2; image++) begin
       bytes = in_data[32 * image +: 32];
-      pair[image][0] = mean(bytes[0], fill_orient ? bytes[1] : bytes[2]);
-      pair[image][1] = mean(fill_orient ? bytes[2] : bytes[1], bytes[3]);
+      pair[image][0] = mean(bytes[0], fill_orient[image] ? bytes[1] : bytes[2]);
+      pair[image][1] = mean(fill_orient[image] ? bytes[2] : bytes[1], bytes[3]);
     end
   end
 
@@ -252,12 +262,17 @@ module cdm_lane
   end
 
   // buffer states
+  // Each image has its own copy of the fill orientation, and each copy
+  // reloads from the other so that synthesis keeps both.
+  assign orient_load = (start && filling == 2'b00) || last_word;
+  assign orient_value = start && (filling == 2'b00 || last_word) ? next_orient : info_orient[!fill_buffer];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state[0] <= FREE;
       state[1] <= FREE;
       fill_buffer <= 1'b0;
-      fill_orient <= 1'b0;
+      fill_orient <= '0;
       measure_buffer <= 1'b0;
     end else begin
       if (start && filling == 2'b00) begin
@@ -265,11 +280,8 @@ module cdm_lane
       end else if (last_word) begin
         fill_buffer <= !fill_buffer;
       end
-      if (start && (filling == 2'b00 || last_word)) begin
-        fill_orient <= next_orient;
-      end else if (last_word) begin
-        fill_orient <= info_orient[!fill_buffer];
-      end
+      fill_orient[0] <= orient_load ? orient_value : fill_orient[1];
+      fill_orient[1] <= orient_load ? orient_value : fill_orient[0];
       if (last_word) begin
         measure_buffer <= fill_buffer;
       end
@@ -286,7 +298,9 @@ module cdm_lane
             end
           end
           MEASURE: begin
-            if (measure_done && measure_buffer == 1'(buffer)) begin
+            if (start && alloc_buffer == 1'(buffer)) begin
+              state[buffer] <= FILL;
+            end else if (measure_done && measure_buffer == 1'(buffer)) begin
               state[buffer] <= measure_out_of_tol ? HOLD : FREE;
             end
           end
@@ -300,12 +314,32 @@ module cdm_lane
     end
   end
 
+  // buffer select of the measurement
+  // Sixteen copies of the select drive 32 sample bits each. A copy reloads
+  // from its neighbour rather than holding, because synthesis would merge
+  // copies with identical inputs into one register with 512 loads.
+  always_ff @(posedge clk) begin
+    for (int image = 0; image < 2; image++) begin
+      for (int group = 0; group < 8; group++) begin
+        measure_select[image][group] <= last_word ? fill_buffer : measure_select[image][(group + 7) % 8];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int image = 0; image < 2; image++) begin
+      for (int k = 0; k < 32; k++) begin
+        measure_samples[image][k] = measure_select[image][k / 4] ? profile[1][image][k] : profile[0][image][k];
+      end
+    end
+  end
+
   // measurement
   cdm_lane_measure u_measure (
     .clk        (clk),
     .rst        (rst),
     .start      (last_word),
-    .samples    (profile[measure_buffer]),
+    .samples    (measure_samples),
     .minimum    (minimum),
     .maximum    (maximum),
     .threshold  (threshold),

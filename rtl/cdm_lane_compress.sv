@@ -10,7 +10,9 @@ module cdm_lane_compress #(
 
   // Each pass replaces every full group of three rows by a sum row and a
   // carry row and keeps the rest, until two rows are left. Carries out of
-  // the top bit are dropped, so sum + carry is exact modulo 2^WIDTH.
+  // the top bit are dropped, so sum + carry is exact modulo 2^WIDTH. With
+  // three rows or more the carry word comes from the last pass, so its bit 0
+  // is always 0.
   always_comb begin
     logic [ROWS-1:0][WIDTH-1:0] level;
     logic [ROWS-1:0][WIDTH-1:0] next;

@@ -3,82 +3,60 @@ module cdm_lane_search #(
   parameter int FIRST = 0,
   parameter int LAST  = 15
 ) (
-  input  logic [30:0]      match,
-  input  logic [31:0][7:0] samples,
-  input  logic [3:0]       centre,
-  output logic             found,
-  output logic [3:0]       offset,
-  output logic [7:0]       a,
-  output logic [7:0]       b
+  input  logic [30:0]            match,
+  input  logic [31:0][7:0]       samples,
+  input  logic [LAST-FIRST:0]    centre,
+  output logic                   found,
+  output logic [3:0]             offset,
+  output logic [7:0]             a,
+  output logic [7:0]             b
 );
 
+  localparam int SEGMENTS = LAST - FIRST + 1;
+
   // nearest first, the lower segment on a tie
-  localparam int ORDER [9] = '{4, 3, 5, 2, 6, 1, 7, 0, 8};
+  localparam int DISTANCE [9] = '{0, -1, 1, -2, 2, -3, 3, -4, 4};
 
-  logic [23:0]      extended_match;
-  logic [16:0]      match_by_8;
-  logic [12:0]      match_by_4;
-  logic [10:0]      match_by_2;
-  logic [8:0]       window_match;
-  logic [8:0]       select;
-  logic [23:0]      hot;
+  logic [SEGMENTS-1:0] window_found;
+  logic [SEGMENTS-1:0] hot;
 
-  // Entry k of the extended vector stands for segment FIRST - 4 + k.
+  // The reference edge arrives one-hot, so the search runs for every possible
+  // centre at once and the centre picks one result. This keeps the centre off
+  // the front of the path, where a shifter would put it.
   always_comb begin
-    for (int k = 0; k < 24; k++) begin
-      if (FIRST - 4 + k >= FIRST && FIRST - 4 + k <= LAST) begin
-        extended_match[k] = match[FIRST - 4 + k];
-      end else begin
-        extended_match[k] = 1'b0;
+    logic       taken;
+    logic [8:0] pick;
+    hot = '0;
+    for (int centre_index = 0; centre_index < SEGMENTS; centre_index++) begin
+      taken = 1'b0;
+      for (int rank = 0; rank < 9; rank++) begin
+        if (centre_index + DISTANCE[rank] >= 0 && centre_index + DISTANCE[rank] < SEGMENTS) begin
+          pick[rank] = match[FIRST + centre_index + DISTANCE[rank]] && !taken;
+          taken = taken || match[FIRST + centre_index + DISTANCE[rank]];
+        end else begin
+          pick[rank] = 1'b0;
+        end
+      end
+      window_found[centre_index] = taken;
+      for (int rank = 0; rank < 9; rank++) begin
+        if (centre_index + DISTANCE[rank] >= 0 && centre_index + DISTANCE[rank] < SEGMENTS) begin
+          hot[centre_index + DISTANCE[rank]] = hot[centre_index + DISTANCE[rank]] || (pick[rank] && centre[centre_index]);
+        end
       end
     end
   end
 
-  // Shifting by the centre lines the window up with entry 0. Each step of
-  // the shifter keeps only the entries that the later steps can still reach.
+  // samples of the chosen segment
   always_comb begin
-    for (int k = 0; k < 17; k++) begin
-      match_by_8[k] = centre[3] ? extended_match[k + 8] : extended_match[k];
-    end
-    for (int k = 0; k < 13; k++) begin
-      match_by_4[k] = centre[2] ? match_by_8[k + 4] : match_by_8[k];
-    end
-    for (int k = 0; k < 11; k++) begin
-      match_by_2[k] = centre[1] ? match_by_4[k + 2] : match_by_4[k];
-    end
-    for (int k = 0; k < 9; k++) begin
-      window_match[k] = centre[0] ? match_by_2[k + 1] : match_by_2[k];
-    end
-  end
-
-  // nearest crossing
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int rank = 0; rank < 9; rank++) begin
-      select[ORDER[rank]] = window_match[ORDER[rank]] & !taken;
-      taken = taken | window_match[ORDER[rank]];
-    end
-  end
-
-  // The chosen window entry is shifted back to its segment, where it picks
-  // the two samples of that segment.
-  assign hot = {15'd0, select} << centre;
-
-  always_comb begin
-    logic [3:0] position;
     a = '0;
     b = '0;
-    for (int k = 4; k <= 4 + LAST - FIRST; k++) begin
-      a = a | ({8{hot[k]}} & samples[FIRST - 4 + k]);
-      b = b | ({8{hot[k]}} & samples[FIRST - 3 + k]);
+    offset = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      a = a | ({8{hot[segment]}} & samples[FIRST + segment]);
+      b = b | ({8{hot[segment]}} & samples[FIRST + segment + 1]);
+      offset = offset | ({4{hot[segment]}} & 4'(segment));
     end
-    position = '0;
-    for (int j = 0; j < 9; j++) begin
-      position = position | ({4{select[j]}} & 4'(j));
-    end
-    found = |window_match;
-    offset = centre + position - 4'd4;
+    found = |(window_found & centre);
   end
 
 endmodule
