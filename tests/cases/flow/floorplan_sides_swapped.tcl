@@ -1,5 +1,5 @@
 # Flow settings with the pixel and result ports on the wrong edges
-source [file join [file dirname [file normalize [info script]]] .. .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] .. .. .. flow settings.tcl]
 set pin_sides {
   east  {pix_*}
   north {site_*}

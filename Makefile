@@ -1,0 +1,93 @@
+# Implementation flow of cdm
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS ?= 8
+
+BUILD ?= build/cdm
+export CDM_BUILD := $(BUILD)
+LOGS := $(BUILD)/logs
+export FLOW_HOME
+
+# The file list comes from design.json when it exists. The SRAM models under
+# rtl/models are for simulation, and synthesis takes the Liberty views instead.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := rtl/cdm_pkg.sv $(filter-out rtl/cdm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export RTL_FILES
+
+SETTINGS := flow/settings.tcl flow/helpers.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+.PHONY: synth floorplan pdn place scan ci-flow ci picture test clean
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb $(LOGS)/check_floorplan.ok
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+scan: $(BUILD)/5_scan.odb $(LOGS)/check_scan.ok
+
+$(LOGS):
+	mkdir -p $@
+
+$(BUILD)/1_synth.v: flow/synth.tcl $(RTL_FILES) | $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	cat $(BUILD)/reports/synth_flavours.txt
+
+$(BUILD)/2_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(BUILD)/1_synth.v
+	$(RUN_OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+
+$(LOGS)/check_floorplan.ok: scripts/check_floorplan.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
+	CHECK_SETTINGS=flow/settings.tcl CHECK_ODB=$(BUILD)/2_floorplan.odb CHECK_LEVEL=floorplan $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+	  || (tail -30 $(LOGS)/check_floorplan.log; exit 1)
+	touch $@
+
+$(BUILD)/3_pdn.odb: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb $(LOGS)/check_floorplan.ok
+	$(RUN_OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
+
+$(BUILD)/4_1_global.odb: flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/3_pdn.odb
+	CDM_PLACE_PART=global $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
+
+$(BUILD)/4_place.odb: flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_1_global.odb
+	CDM_PLACE_PART=detail $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+
+$(BUILD)/5_scan.odb: flow/scan.tcl flow/netlist.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_place.odb
+	$(RUN_OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || (tail -20 $(LOGS)/scan.log; exit 1)
+
+$(LOGS)/check_scan.ok: scripts/check_floorplan.tcl flow/netlist.tcl $(SETTINGS) $(BUILD)/5_scan.odb
+	CHECK_SETTINGS=flow/settings.tcl CHECK_ODB=$(BUILD)/5_scan.odb CHECK_LEVEL=scan $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_scan.log 2>&1 \
+	  || (tail -30 $(LOGS)/check_scan.log; exit 1)
+	touch $@
+
+# CI stops after global placement. The floorplan check covers the macros, the
+# power stage every supply pin, and the global placement part reads the
+# constraints strictly and stops on an unconstrained endpoint.
+ci-flow: $(LOGS)/check_floorplan.ok $(LOGS)/check_global.ok
+
+$(LOGS)/check_global.ok: scripts/check_floorplan.tcl $(SETTINGS) $(BUILD)/4_1_global.odb
+	CHECK_SETTINGS=flow/settings.tcl CHECK_ODB=$(BUILD)/4_1_global.odb CHECK_LEVEL=global $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_global.log 2>&1 \
+	  || (tail -30 $(LOGS)/check_global.log; exit 1)
+	touch $@
+
+# Layout picture of a placed run, for its record under runs/
+picture: $(BUILD)/5_scan.odb flow/picture.tcl flow/picture.py
+	test -n "$(RUN)" || (echo "name the run: make picture RUN=name"; exit 1)
+	mkdir -p runs/$(RUN)
+	PICTURE_ODB=$(BUILD)/5_scan.odb PICTURE_OUTLINES=$(BUILD)/5_scan.outlines $(RUN_OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd outlines=$(BUILD)/5_scan.outlines -rd image=runs/$(RUN)/placed.png
+
+test: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb
+	tests/test_check_floorplan.sh
+	tests/test_flow_checks.sh
+
+clean:
+	rm -rf $(BUILD)
+
+# Checks run on every landing
+ci:
+	scripts/ci.sh

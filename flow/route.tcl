@@ -1,0 +1,143 @@
+# Global route of cdm, with a congestion summary by layer and by region
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
+
+read_db $route_build/6_1_cts.odb
+set ::clock_tree_built 1
+read_corner_timing
+set reports $route_build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+# With -allow_congestion the router finishes and reports its overflow instead
+# of stopping, so the map can be judged. It writes the congestion report only
+# when overflow remains, and the detailed route refuses any.
+file delete $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+set overflow 0
+if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
+  set handle [open $reports/congestion.rpt]
+  set overflow [expr {max(1, [regexp -all {violation type} [read $handle]])}]
+  close $handle
+}
+set handle [open $reports/groute_overflow.txt w]
+puts $handle $overflow
+close $handle
+puts "overflowing gcells $overflow"
+
+# heat map
+# The viewer's maps exist only once it has started, which the first picture
+# does. Qt draws offscreen, since there is no display.
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+}
+save_image -width 1400 $reports/groute_layout.png
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -width 1400 $reports/congestion.png
+gui::dump_heatmap Routing $reports/congestion.csv
+
+# congestion by region
+# Each heat map cell holds the routing usage there, in percent. The core is
+# cut into tiles. The ring interior lies between the inner edges of the bank
+# ring, and the crossbar box holds the middle 80% of the crossbar registers
+# along each axis.
+proc bank_box {index} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[macro_group $inst] eq [list bank $index]} {
+      return [$inst getBBox]
+    }
+  }
+  error "no bank $index"
+}
+
+proc add_usage {key value} {
+  global usage crowded_usage
+  if {![info exists usage($key)]} {
+    set usage($key) {0 0 0 0}
+  }
+  lassign $usage($key) count sum peak crowded
+  set usage($key) [list [incr count] [expr {$sum + $value}] [expr {max($peak, $value)}] \
+    [expr {$crowded + ($value >= $crowded_usage)}]]
+}
+
+set core [$block getCoreArea]
+set tile_width [expr {double([$core dx]) / $congestion_tiles}]
+set tile_height [expr {double([$core dy]) / $congestion_tiles}]
+set regions [dict create interior \
+  [list [[bank_box 12] xMax] [[bank_box 11] yMax] [[bank_box 4] xMin] [[bank_box 0] yMin]]]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[regexp $crossbar_pattern [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low [expr {[llength $xs] / 10}]
+set high [expr {[llength $xs] * 9 / 10}]
+dict set regions crossbar [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+
+set handle [open $reports/congestion.csv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign [split $line ,] x0 y0 x1 y1 value
+  set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+  set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+  set column [expr {min($congestion_tiles - 1, max(0, int(($x - [$core xMin]) / $tile_width)))}]
+  set row [expr {min($congestion_tiles - 1, max(0, int(($y - [$core yMin]) / $tile_height)))}]
+  add_usage $column,$row $value
+  add_usage core $value
+  dict for {name box} $regions {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      add_usage $name $value
+    }
+  }
+}
+close $handle
+
+set handle [open $reports/congestion_tiles.txt w]
+puts $handle "mean usage / share of cells at or above $crowded_usage%, in percent, by tile, north at the top"
+for {set row [expr {$congestion_tiles - 1}]} {$row >= 0} {incr row -1} {
+  set line ""
+  for {set column 0} {$column < $congestion_tiles} {incr column} {
+    lassign $usage($column,$row) count sum peak crowded
+    append line [format " %3.0f/%-3.0f" [expr {$sum / $count}] [expr {100.0 * $crowded / $count}]]
+  }
+  puts $handle $line
+}
+foreach name [concat core [dict keys $regions]] {
+  lassign $usage($name) count sum peak crowded
+  set where ""
+  if {[dict exists $regions $name]} {
+    set where [format " (%.1f %.1f) to (%.1f %.1f) um" {*}[lmap value [dict get $regions $name] {expr {$value / double($dbu)}}]]
+  }
+  puts $handle [format "%s%s: mean %.0f%%, peak %.0f%%, %.1f%% of cells at or above %d%%" \
+    $name $where [expr {$sum / $count}] $peak [expr {100.0 * $crowded / $count}] $crowded_usage]
+}
+close $handle
+puts [exec cat $reports/congestion_tiles.txt]
+
+# timing on the routes
+estimate_parasitics -global_routing
+report_stage $reports/groute
+foreach corner $timing_corners {
+  puts "corner $corner"
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+}
+write_db $route_build/6_2_grt.odb
