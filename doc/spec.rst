@@ -333,12 +333,16 @@ Debug ports
 -----------
 
 The traced lane (register ``TRACE``) drives ``dbg_grant`` and ``dbg_bank``
-in the cycle after each of its grants. ``dbg_return`` and
-``dbg_return_bank`` rise in the cycle after the traced lane's input register
-first holds a word, with that word's bank index. The latency of a bank is
-the distance between its grant and its return on these ports, which is 6
-cycles for every bank. An extra register in one bank's return path shows as
-7 at that bank.
+two cycles after each of its grants, from the allocator's grant register.
+``dbg_return`` and ``dbg_return_bank`` rise two cycles after the traced
+lane's input register first holds a word, with that word's bank index. The
+latency of a bank is the distance between its grant and its return on these
+ports, which is 6 cycles for every bank. An extra register in one bank's
+return path shows as 7 at that bank.
+
+The first plan showed the grant one cycle after the grant cycle, straight
+from the diagonal search. After placement that path missed the slow corner
+by 340 ps, so both sides now carry one more register.
 
 Lanes
 =====

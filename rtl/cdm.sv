@@ -172,8 +172,8 @@ module cdm
   logic [15:0][12:0]               bank_req_origin;
   logic [15:0][LANE_BITS-1:0]      bank_req_lane;
   logic [LANE_BITS-1:0]            trace_lane;
-  logic                            dbg_grant_next;
-  logic [3:0]                      dbg_bank_next;
+  logic                            trace_granted;
+  logic [3:0]                      trace_bank;
 
   cdm_bank_alloc u_bank_alloc (
     .clk             (clk),
@@ -186,8 +186,8 @@ module cdm
     .bank_req_origin (bank_req_origin),
     .bank_req_lane   (bank_req_lane),
     .trace_lane      (trace_lane),
-    .dbg_grant_next  (dbg_grant_next),
-    .dbg_bank_next   (dbg_bank_next)
+    .trace_granted   (trace_granted),
+    .trace_bank      (trace_bank)
   );
 
   // image banks
@@ -480,19 +480,27 @@ module cdm
     end
   end
 
+  // The return side has one register more than the grant side, because the
+  // grant side starts from the allocator's grant register.
+  logic       trace_return;
+  logic [3:0] trace_return_bank;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      trace_return <= 1'b0;
       dbg_grant <= 1'b0;
       dbg_return <= 1'b0;
     end else begin
-      dbg_grant <= dbg_grant_next;
-      dbg_return <= trace_in_valid;
+      trace_return <= trace_in_valid;
+      dbg_grant <= trace_granted;
+      dbg_return <= trace_return;
     end
   end
 
   always_ff @(posedge clk) begin
-    dbg_bank <= dbg_bank_next;
-    dbg_return_bank <= trace_in_bank;
+    trace_return_bank <= trace_in_bank;
+    dbg_bank <= trace_bank;
+    dbg_return_bank <= trace_return_bank;
   end
 
   assign scan_out = '0;

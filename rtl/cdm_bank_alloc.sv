@@ -21,8 +21,8 @@ module cdm_bank_alloc
   output logic [15:0][LANE_BITS-1:0]         bank_req_lane,
 
   input  logic [LANE_BITS-1:0]               trace_lane,
-  output logic                               dbg_grant_next,
-  output logic [3:0]                         dbg_bank_next
+  output logic                               trace_granted,
+  output logic [3:0]                         trace_bank
 );
 
   logic [3:0]                  priority_q;
@@ -45,7 +45,6 @@ module cdm_bank_alloc
   logic [LANES-1:0][3:0]       grant_bank;
   logic [LANES-1:0]            need_empty;
   logic [LANES-1:0]            need_single;
-  logic [LANES-1:0]            trace_select;
 
   // priority counter, binary and one-hot
   always_ff @(posedge clk) begin
@@ -182,28 +181,15 @@ module cdm_bank_alloc
   end
 
   // traced lane
+  // Taken from the grant register, not the diagonal search, so the debug port
+  // adds no depth to stage G.
   always_comb begin
-    logic [15:0] traced_open;
+    trace_granted = 1'b0;
+    trace_bank = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      trace_select[lane] = trace_lane == LANE_BITS'(lane);
-    end
-    for (int step = 0; step < 16; step++) begin
-      logic [LANES-1:0] open_at_step;
-      for (int lane = 0; lane < LANES; lane++) begin
-        open_at_step[lane] = lane_open[lane][step];
-      end
-      traced_open[step] = |(open_at_step & trace_select);
-    end
-    dbg_grant_next = |(granted & trace_select);
-    dbg_bank_next = '0;
-    for (int step = 0; step < 16; step++) begin
-      logic [3:0] step_bank;
-      step_bank = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        step_bank = step_bank | ({4{trace_select[lane]}} & column_bank[(lane + step) % 16]);
-      end
-      if (step == 0 || traced_open[step]) begin
-        dbg_bank_next = step_bank;
+      if (trace_lane == LANE_BITS'(lane)) begin
+        trace_granted = granted_q[lane];
+        trace_bank = grant_bank_q[lane];
       end
     end
   end
