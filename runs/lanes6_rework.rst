@@ -3,8 +3,9 @@ Run lanes6_rework: placement after the RTL rework
 =================================================
 
 This run repeats the whole flow from synthesis on the RTL that narrows the
-reorder buffer, lightens the reference-edge division, reworks the bank address
-and gives the measurement a ninth cycle. The floorplan, the settings and the
+reorder buffer, lightens the reference-edge division and reworks the bank
+address (commit 1cf758a). The nine-stage measurement came later
+and is not in this run. The floorplan, the settings and the
 scan stage are those of the end of run ``lanes6_ring``.
 
 ::
