@@ -28,8 +28,8 @@ setattr -unset init
 hierarchy -check -top $design
 
 # generic synthesis
-# No adder map and no early ABC pass: the final ABC run sees the whole carry
-# logic and maps it for delay, which met the core period where FA cells did not.
+# There is no adder map and no early ABC pass, so the final ABC run sees the
+# whole carry logic and maps it for delay instead of onto FA cells.
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check
 chformal -remove

@@ -71,6 +71,29 @@ The debug paths carry the traced lane's grant straight from the allocator's
 diagonal search into the port register, so they are as deep as stage G plus
 the lane select.
 
+Congestion
+==========
+
+A global route of the scan database (M2 to M7, the platform's 0.25 layer
+adjustment) found no overflow, so the channels and strips leave routing
+room. With its parasitics the worst slack moves from -399 to -449 ps.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1240699        533416           42.99%             0 /  0 /  0
+   M3             1657507        719953           43.44%             0 /  0 /  0
+   M4             1271847        336102           26.43%             0 /  0 /  0
+   M5             1448516        231408           15.98%             0 /  0 /  0
+   M6             1102662        214204           19.43%             0 /  0 /  0
+   M7             1179302         13639            1.16%             0 /  0 /  0
+   Total          7900533       2048722           25.93%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1456817 um
+   wns max -448.71
+
+The early sign-off run on this scan database passed lock, placement (taps),
+exceptions, constrained and sdc.
+
 Notes
 =====
 
@@ -81,5 +104,5 @@ it had written ``4_1_global.odb``. The detailed part was then run again from
 that checkpoint, and the figures above come from that rerun.
 
 The allocator's flops were again placed in the north-west corner and the
-crossbar's west of the centre. Hold was not repaired, the clocks are ideal,
-and routing congestion was not estimated.
+crossbar's west of the centre. Hold was not repaired and the clocks are
+ideal. The global route was a one-off estimate and is not a flow stage yet.

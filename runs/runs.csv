@@ -6,3 +6,4 @@ lanes6_ring,scan,-573.0,-498738,12.8,,0,41520,159282,0.63,fanout limit of 24 on 
 lanes6_ring,scan,-403.1,-349076,12.8,,0,41149,156143,0.63,scan_en tree by location
 lanes6_rework,place,-380.9,-350727,6.5,0.100,0,38509,147158,0.59,RTL after the reorder buffer and division rework
 lanes6_rework,scan,-399.2,-427816,12.5,,0,39980,148030,0.61,scan_en tree by location
+lanes6_rework,global route,-448.7,-484233,,0,,39980,148030,0.61,congestion estimate on the scan database

@@ -33,6 +33,7 @@ step four_state_fails tests/test_four_state_check.sh
 step flow make ci-flow BUILD=build/ci/cdm CDM_GPL_TIMING=0
 step early signoff run signoff/cdm.toml --early build/ci/cdm/4_1_global.odb --out build/signoff/ci_early
 step floorplan_check_fails env CDM_BUILD=build/ci/cdm tests/test_check_floorplan.sh
+step flow_checks_fail env CDM_BUILD=build/ci/cdm tests/test_flow_checks.sh
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

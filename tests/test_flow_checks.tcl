@@ -22,11 +22,11 @@ proc expect {name outcome script {pattern ""}} {
 # OpenSTA only adds constraints, so the clocks-only case must come first.
 expect clocks_only fail {
   read_sdc tests/cases/flow/constraints_clocks_only.sdc
-  check_constraints build/cdm/logs/test_flow_checks.rpt
+  check_constraints $build/logs/test_flow_checks.rpt
 } {timing checks failed}
 expect functional_constraints pass {
   read_strict_sdc constraints/cdm_func.sdc
-  check_constraints build/cdm/logs/test_flow_checks.rpt
+  check_constraints $build/logs/test_flow_checks.rpt
 }
 expect unmatched_constraint fail {
   read_strict_sdc tests/cases/flow/constraints_unmatched.sdc
