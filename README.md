@@ -35,8 +35,8 @@ hierarchy does not apply.
 | SLVT at most 32% of cells | 11.0% after synthesis | `runs/lanes6_rework.rst` |
 | static IR drop within 3% per rail | not yet run | |
 | outline aspect ratio 1:1 to 1.3:1 | 1.25 (286.20 x 229.50 um core) | `doc/floorplan.rst` |
-| RTL coverage at least 90% lines and branches | 99.6% lines, 99.1% branches | `signoff --only coverage` |
-| mutants caught (85% of 30, 70% of 20 in control) | 90% and 95% | `signoff --only mutants` |
+| RTL coverage at least 90% lines and branches | 99.7% lines, 99.1% branches | `signoff --only coverage` |
+| mutants caught (85% of 30, 70% of 20 in control) | 90% and 90% | `signoff --only mutants` |
 | cells at most 1.5 x 100,000 after synthesis | 149,179 (122,156 without buffers and ties before the ninth stage) | `runs/sizing.rst`, `signoff --only size` |
 
 The bench, coverage and mutant figures come from commit 1cead69; the placement figures come from the run records named, which give their RTL.
@@ -95,9 +95,14 @@ the repository.
 - Area: 149,000 cells against the 50,000 of the plan, see `runs/sizing.rst`.
 - Make decides by file dates, so a new checkout rebuilds every stage even
   where the inputs' content did not change.
-- Mutants left alive by the testbench: a clock inversion on the reference
-  profile SRAM (not visible in zero-delay simulation), one bit of the
-  reference-edge division step, a stuck buffer select of one reorder-buffer
-  entry of lane 1, and the ingest's tile-start test, which no port can show.
+- Mutants left alive by the testbench (caught 27 of 30 and 18 of 20, both
+  above the bars): a captured-edge search that reports an edge where the
+  captured image has none within 4 pixels of the reference edge (the cases
+  need sites whose captured line is missing), a clock inversion on the reference
+  profile SRAM (not visible in zero-delay simulation), a stuck buffer select
+  of one reorder-buffer entry of lane 1 (shows only when that entry holds a
+  stored profile of lane 1's second buffer), a site-table write enable stuck
+  at 1 (it rewrites the same entry with the same data), and the ingest's
+  tile-start test, which no port can show.
 - The four-state check simulates the Yosys elaboration of the RTL in Icarus,
   because Icarus does not parse several SystemVerilog forms of the RTL.
