@@ -87,7 +87,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_moves
+repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin $hold_margin
 
 # legalization

@@ -34,17 +34,13 @@ close $handle
 puts "overflowing gcells $overflow"
 
 # heat map
-# The viewer's maps exist only once it has started, which the first picture
-# does. Qt draws offscreen, since there is no display.
+# The viewer's maps exist only once it has started, which the picture does.
+# Qt draws offscreen, since there is no display, and outside the GUI the
+# picture takes a single display option.
 if {![info exists ::env(QT_QPA_PLATFORM)]} {
   set ::env(QT_QPA_PLATFORM) offscreen
 }
-save_image -width 1400 $reports/groute_layout.png
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap Routing ShowLegend 1
-save_image -width 1400 $reports/congestion.png
+save_image -width 1400 -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png
 gui::dump_heatmap Routing $reports/congestion.csv
 
 # congestion by region

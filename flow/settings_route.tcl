@@ -31,14 +31,17 @@ set clock_buffer BUFx12f_ASAP7_75t_[flavour_tag [lindex $flavours 0]]
 set lane_gate_pattern {^lane\\?\[(\d+)\\?\]\.u_gate\.u_icg$}
 set hold_margin 15
 
-# Setup repair stops after a fixed number of moves. While the RTL still misses
-# the slow corner by hundreds of picoseconds, an open-ended repair runs for
-# hours and its gains are thrown away with the next netlist.
+# Setup repair is capped. While the RTL still misses the slow corner by
+# hundreds of picoseconds, an open-ended repair runs for hours and its gains
+# are thrown away with the next netlist.
 set setup_margin 0
-set setup_repair_moves 1000
+set setup_repair_iterations 1000
 
 # global route
 # Clock nets stay on M4 and above, where the tree's wire estimate was made.
+# M2 also carries the cell rails and most pin access, so the global router
+# gets only half of it, and a quarter of every other layer is kept back for
+# the detailed router.
 set clock_layers M4-$max_routing_layer
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
@@ -50,10 +53,12 @@ set crossbar_pattern {^u_xbar\.}
 
 # detailed route
 set route_iterations 64
+# The filler must match the flavour of its neighbours (DPL-0050), so every
+# flavour brings its own decaps and fillers.
 set filler_cells {}
-foreach flavour [list [flavour_tag [lindex $flavours 0]]] {
+foreach flavour $flavours {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    lappend filler_cells ${cell}_ASAP7_75t_[flavour_tag $flavour]
   }
 }
 
