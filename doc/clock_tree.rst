@@ -31,8 +31,8 @@ Building the tree
 Every level of both trees uses BUFx12f in LVT, root included, with sink
 clustering. The platform estimates clock wires at about 51 ohm/um, which is
 close to M2, while the tree is routed on M4 to M7. We size it for M5
-(``set_wire_rc -clock -layer M5``, about 19 ohm/um), which keeps the buffer
-count and the insertion delay down. The tree builder's dummy loads are
+(``set_wire_rc -clock -layer M5``, about 19 ohm/um), so the builder does not
+buffer for wires that are in fact 2.7 times less resistive. The tree builder's dummy loads are
 turned off, because it stops on CTS-0118 when both corners are loaded.
 
 Each lane clock gate is a sink of the ungated tree and the root of a gated
@@ -53,15 +53,16 @@ tree builder clocks far earlier than the registers around them. That costs
 hold buffers on every SRAM input and setup on every SRAM output. The script
 therefore cuts the 24 SRAM clock pins off before the tree is built, and
 afterwards connects each one to the leaf net of the ungated tree whose
-driver is nearest to its pin. The bank SRAMs then share a clock with their
-return registers and address registers in the pair channel.
+driver is nearest to its pin. A bank SRAM then shares a leaf with registers
+next to its pins, in its pair channel or its column.
 
 After the tree
 ==============
 
 The constraints are read again after ``set ::clock_tree_built 1``. The
 clocks become propagated and every port budget counts from the mean clock
-arrival at the registers, as the floorplan notes describe. Repair then
+arrival at the registers, as the floorplan and clocking notes describe in
+their section Clocking. Repair then
 runs on the propagated clocks at two corners:
 
 =========  ========  ================================================

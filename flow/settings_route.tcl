@@ -40,8 +40,8 @@ set setup_repair_iterations 1000
 # global route
 # Clock nets stay on M4 and above, where the tree's wire estimate was made.
 # M2 also carries the cell rails and most pin access, so the global router
-# gets only half of it, and a quarter of every other layer is kept back for
-# the detailed router.
+# gets only half of it. The other layers keep about a quarter back for the
+# detailed router.
 set clock_layers M4-$max_routing_layer
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
@@ -53,6 +53,7 @@ set crossbar_pattern {^u_xbar\.}
 
 # detailed route
 set route_iterations 64
+
 # The filler must match the flavour of its neighbours (DPL-0050), so every
 # flavour brings its own decaps and fillers.
 set filler_cells {}

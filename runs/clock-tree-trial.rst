@@ -11,9 +11,10 @@ the timing figures are for judging the stages, not the design.
 Run
 ===
 
-``openroad -exit -no_splash -threads 6 flow/cts.tcl`` took 42 minutes. A
-first run with uncapped setup repair was stopped after 20 minutes, still in
-its first pass, and setup repair has been capped since (1,000 iterations).
+``openroad -exit -no_splash -threads 6 flow/cts.tcl`` took 42 minutes, and
+a rerun of the final script gave the same figures in 40. A first run with
+uncapped setup repair was stopped after 20 minutes, still in its first pass,
+and setup repair has been capped since (1,000 iterations).
 
 The tree builder found 9 clock nets:
 
@@ -38,7 +39,9 @@ Results
 =======
 
 Latency is the mean of the early and late arrival at each register clock
-pin, from the clock tree database with placement parasitics.
+pin, from the clock tree database with placement parasitics. The script's
+own report gives the early and late extremes instead (``clk`` rise, 351 to
+503 ps at SS and 218 to 330 ps at FF).
 
 ========================================  ==============  ==============
 figure                                    SS              FF

@@ -11,7 +11,8 @@ Global route
 ============
 
 ``openroad -exit -no_splash -threads 6 flow/route.tcl`` took 5 minutes, of
-which the router took 1.5. Signals use M2 to M7 and clocks M4 to M7, with
+which the router took 1.5, and gave the same figures on the rerun clock
+tree database. Signals use M2 to M7 and clocks M4 to M7, with
 the adjustments in ``flow/settings_route.tcl`` (0.5 on M2, 0.3 on M3, 0.25
 above). The first pass left overflow, and two extra iterations removed it:
 
@@ -120,7 +121,14 @@ Detailed route
        elapsed time = 00:08:48, memory = 28619.70 (MB).
 
 Pin access before it took 17 minutes on 6 threads and track assignment 1.5
-minutes.
+minutes. A second run on 2 threads (after a separate ``pin_access``, which
+the router did not reuse and repeated in 45 minutes) reached 14.8 GB at 10%
+of the first iteration and was stopped too, so the growth does not come from
+the threads. At that rate the first iteration alone needs well over 100 GB.
+
+For scale, the platform's own ``gcd`` design (441 nets) through the stock
+flow on the same binary grew from 290 MB to 840 MB over its first
+iteration, which is of the same order per net. We did not find the cause.
 
 GDS stream
 ==========
@@ -132,6 +140,20 @@ technology LEF named by a path relative to the wrong folder, the same DEF
 streamed with ``Warning: Cannot determine routing layers for via`` for every
 via and still exited 0. The script's via check stops on that warning, and
 it passed on the good log and failed on this one.
+
+Checks seen to fail
+===================
+
+The overflow gate of ``flow/detail.tcl`` was tried on a global route of the
+placement with every layer adjusted by 0.85 and five congestion iterations.
+The router ended with ``GRT-0115`` and a congestion report of 20,000 gcells,
+and the gate stopped with ``global route left an overflow of 20000``.
+
+The antenna check and fill of ``flow/detail.tcl`` were run on the global
+route database. ``check_antennas`` found 0 net and 0 pin violations (the
+kit's LEF has no antenna rules), and fill needs fillers of every flavour,
+since with LVT fillers alone it stopped on ``DPL-0050 No fillers found for
+RVTN``. With all three it placed 185,115 fillers.
 
 Not checked
 ===========
