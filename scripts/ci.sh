@@ -23,6 +23,7 @@ step() {
 
 # model and vectors
 step model python3 -m pytest -q tests/test_model.py
+step feed_points python3 -m pytest -q tests/test_feed_points.py
 
 # RTL, testbench, coverage and mutants
 step function signoff run signoff/cdm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function

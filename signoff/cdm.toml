@@ -1,4 +1,4 @@
-include = "signoff/cdm.limits.toml"
+include = ["signoff/cdm.limits.toml", "signoff/cdm_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -38,3 +38,36 @@ reason = "scan chains are stitched after placement and the RTL ties scan_out low
 [[fault]]
 patch = "tests/faults/extra_return_register.patch"
 fails = "bench:run/test=latency"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cmd_req"]
+reason = "command request into the core domain, two stages in the configuration unit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cmd_frame"]
+reason = "command frame, loaded with the request and held while it is high; the core reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.cmd_ack"]
+reason = "acknowledge into the ring domain, two stages in the ring interface"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ans_data", "u_cfg.ans_ok"]
+reason = "answer, held while the acknowledge is high; the ring loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's synchronizer with asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the resets are held inactive and test_mode bypasses the synchronizers, so the pins reach the domains through the bypass mux"
