@@ -27,6 +27,13 @@ read_slang --top $design --compat=vcs --ignore-assertions {*}$blackboxes {*}$sou
 setattr -unset init
 hierarchy -check -top $design
 
+# reset copies
+# The per-unit copies of the core reset are equal registers, which synthesis
+# would merge into one flop driving the whole die.
+yosys proc
+flatten
+setattr -set keep 1 w:rst_copy %ci1 t:\$dff %i
+
 # generic synthesis
 # There is no adder map and no early ABC pass, so the final ABC run sees the
 # whole carry logic and maps it for delay instead of onto FA cells.
@@ -64,7 +71,16 @@ foreach lib $libs {
     lappend liberty_args -liberty $lib
   }
 }
-abc -D $synth_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+# ABC maps the logic to the first flavour alone. Given all three, it took the
+# slower RVT cells for most gates, since they cost the same area, and repair
+# then had to swap tens of thousands of them back.
+set map_args {}
+foreach lib $libs {
+  if {[string match *_[lindex $flavours 0]_* $lib] && ![string match *SEQ* $lib]} {
+    lappend map_args -liberty $lib
+  }
+}
+abc -D $map_period -constr $constraints {*}$map_args {*}$dont_use_args
 
 # netlist clean-up
 splitnets

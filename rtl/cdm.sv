@@ -60,6 +60,33 @@ module cdm
     .rst       (rst)
   );
 
+  // reset copies
+  // Each unit and each lane or bank takes the core reset from a register of its
+  // own, placed near its flops, so that no single reset net spans the die. The
+  // flow keeps synthesis from merging the copies.
+  localparam int RESET_UNITS = 10;
+  localparam int RESET_COPIES = RESET_UNITS + BANKS + LANES;
+  localparam int RESET_INGEST = 0;
+  localparam int RESET_SITE_LOAD = 1;
+  localparam int RESET_DISPATCH = 2;
+  localparam int RESET_ALLOC = 3;
+  localparam int RESET_XBAR = 4;
+  localparam int RESET_COLLECT = 5;
+  localparam int RESET_STATS = 6;
+  localparam int RESET_PROFILE = 7;
+  localparam int RESET_CFG = 8;
+  localparam int RESET_DEBUG = 9;
+  localparam int RESET_BANK = RESET_UNITS;
+  localparam int RESET_LANE = RESET_UNITS + BANKS;
+
+  logic [RESET_COPIES-1:0] rst_copy;
+
+  for (genvar i = 0; i < RESET_COPIES; i++) begin : reset_copy
+    always_ff @(posedge clk) begin
+      rst_copy[i] <= rst;
+    end
+  end
+
   cdm_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
@@ -81,7 +108,7 @@ module cdm
 
   cdm_ingest u_ingest (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_copy[RESET_INGEST]),
     .pix_valid    (pix_valid),
     .pix_last     (pix_last),
     .pix_data     (pix_data),
@@ -110,7 +137,7 @@ module cdm
 
   cdm_site_load u_site_load (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_copy[RESET_SITE_LOAD]),
     .site_valid  (site_valid),
     .site_last   (site_last),
     .site_data   (site_data),
@@ -140,7 +167,7 @@ module cdm
 
   cdm_dispatch u_dispatch (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_copy[RESET_DISPATCH]),
     .pix_tile_done      (pix_tile_done),
     .pix_tile_bad       (pix_tile_bad),
     .site_list_done     (site_list_done),
@@ -177,7 +204,7 @@ module cdm
 
   cdm_bank_alloc u_bank_alloc (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_copy[RESET_ALLOC]),
     .fetch_req       (fetch_req),
     .fetch_origin    (fetch_origin),
     .fetch_ack       (fetch_ack),
@@ -200,7 +227,7 @@ module cdm
       .INDEX (i)
     ) u_bank (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst_copy[RESET_BANK + i]),
       .req_valid  (bank_req_valid[i]),
       .req_origin (bank_req_origin[i]),
       .wr_en      (wr_en[i]),
@@ -221,7 +248,7 @@ module cdm
 
   cdm_xbar u_xbar (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_copy[RESET_XBAR]),
     .ret_valid      (ret_valid),
     .ret_index      (ret_index),
     .ret_data       (ret_data),
@@ -244,12 +271,8 @@ module cdm
   logic [LANES-1:0]                lane_res_no_edge;
   logic [LANES-1:0]                lane_res_hold;
   logic [LANES-1:0]                lane_res_buffer;
-  // The collector selects the copied lane itself.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANE_BITS-1:0]            copy_lane;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                            copy_buffer;
-  logic [2:0]                      copy_word;
+  logic [LANES-1:0]                copy_buffer;
+  logic [LANES-1:0][2:0]           copy_word;
   logic [LANES-1:0][63:0]          lane_copy_data;
   logic [LANES-1:0]                release_valid;
   logic                            release_buffer;
@@ -259,7 +282,7 @@ module cdm
   logic [LANES-1:0]                lane_clk;
 
   for (genvar i = 0; i < LANES; i++) begin : lane
-    assign lane_enable[i] = lane_busy[i] || disp_valid[i] || lane_wake[i] || rst;
+    assign lane_enable[i] = lane_busy[i] || disp_valid[i] || lane_wake[i] || rst_copy[RESET_LANE + i];
 
     cdm_clock_gate u_gate (
       .clk         (clk),
@@ -270,7 +293,7 @@ module cdm
 
     cdm_lane u_lane (
       .clk            (lane_clk[i]),
-      .rst            (rst),
+      .rst            (rst_copy[RESET_LANE + i]),
       .disp_valid     (disp_valid[i]),
       .disp_desc      (disp_desc),
       .disp_tag       (disp_tag),
@@ -293,8 +316,8 @@ module cdm
       .res_no_edge    (lane_res_no_edge[i]),
       .res_hold       (lane_res_hold[i]),
       .res_buffer     (lane_res_buffer[i]),
-      .copy_buffer    (copy_buffer),
-      .copy_word      (copy_word),
+      .copy_buffer    (copy_buffer[i]),
+      .copy_word      (copy_word[i]),
       .copy_data      (lane_copy_data[i]),
       .release_valid  (release_valid[i]),
       .release_buffer (release_buffer),
@@ -319,7 +342,7 @@ module cdm
 
   cdm_collect u_collect (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_copy[RESET_COLLECT]),
     .disp_valid        (disp_valid),
     .disp_tag          (disp_tag),
     .disp_site         (disp_site),
@@ -332,7 +355,6 @@ module cdm
     .lane_res_no_edge  (lane_res_no_edge),
     .lane_res_hold     (lane_res_hold),
     .lane_res_buffer   (lane_res_buffer),
-    .copy_lane         (copy_lane),
     .copy_buffer       (copy_buffer),
     .copy_word         (copy_word),
     .lane_copy_data    (lane_copy_data),
@@ -369,7 +391,7 @@ module cdm
 
   cdm_stats u_stats (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_copy[RESET_STATS]),
     .st_valid    (st_valid),
     .st_ready    (st_ready),
     .st_field    (st_field),
@@ -397,7 +419,7 @@ module cdm
 
   cdm_profile u_profile (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_copy[RESET_PROFILE]),
     .word_valid  (pf_word_valid),
     .word_index  (pf_word_index),
     .word        (pf_word),
@@ -435,7 +457,7 @@ module cdm
 
   cdm_cfg u_cfg (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_copy[RESET_CFG]),
     .cmd_req      (cmd_req),
     .cmd_frame    (cmd_frame),
     .cmd_ack      (cmd_ack),
@@ -486,7 +508,7 @@ module cdm
   logic [3:0] trace_return_bank;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy[RESET_DEBUG]) begin
       trace_return <= 1'b0;
       dbg_grant <= 1'b0;
       dbg_return <= 1'b0;

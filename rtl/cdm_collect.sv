@@ -1,10 +1,10 @@
 // Collector. The dispatcher's hand-over fills a site table at the site's tag with
 // what the descriptor already tells us, and the lane later writes its measurement
-// into the reorder buffer at the same tag. The oldest result retires into the result
-// output register when it has arrived, the register is free or being read, and the
-// statistics unit can take a measured site. An out-of-tolerance site is copied from
-// its lane's buffer to the profile store while the store has room, and its buffer is
-// then released. No result retires while a copy runs.
+// into the reorder buffer at the same tag. The oldest result moves into a retire
+// register and retires from there into a two-entry result buffer when that buffer
+// has room and the statistics unit can take a measured site. An out-of-tolerance
+// site is copied from its lane's buffer to the profile store while the store has
+// room, and its buffer is then released. No result retires while a copy runs.
 module cdm_collect
   import cdm_pkg::*;
 (
@@ -25,9 +25,8 @@ module cdm_collect
   input  logic [LANES-1:0]                lane_res_no_edge,
   input  logic [LANES-1:0]                lane_res_hold,
   input  logic [LANES-1:0]                lane_res_buffer,
-  output logic [LANE_BITS-1:0]            copy_lane,
-  output logic                            copy_buffer,
-  output logic [2:0]                      copy_word,
+  output logic [LANES-1:0]                copy_buffer,
+  output logic [LANES-1:0][2:0]           copy_word,
   input  logic [LANES-1:0][63:0]          lane_copy_data,
   output logic [LANES-1:0]                release_valid,
   output logic                            release_buffer,
@@ -49,6 +48,44 @@ module cdm_collect
   output logic                            copy_idle
 );
 
+  // hand-over register
+  // The hand-over is registered here with its entry decoded, so that the dispatcher's
+  // strobe reaches a few gates only and each table entry has its own write enable.
+  logic [ROB_DEPTH-1:0]  hand_write;
+  logic                  hand_first;
+  logic [7:0]            hand_tile;
+  logic [7:0]            hand_field;
+  logic                  hand_orient;
+  logic                  hand_window_error;
+  logic [LANE_BITS-1:0]  hand_lane;
+  logic [LANE_BITS-1:0]  disp_lane;
+
+  always_comb begin
+    disp_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      disp_lane = disp_lane | ({LANE_BITS{disp_valid[l]}} & LANE_BITS'(l));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hand_write <= '0;
+    end else begin
+      for (int e = 0; e < ROB_DEPTH; e++) begin
+        hand_write[e] <= |disp_valid && disp_tag == TAG_BITS'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hand_first <= disp_site == 9'd0;
+    hand_tile <= disp_tile;
+    hand_field <= disp_desc[19:12];
+    hand_orient <= disp_desc[11];
+    hand_window_error <= disp_desc[11] ? disp_desc[10:6] > 5'd16 : disp_desc[5:0] > 6'd48;
+    hand_lane <= disp_lane;
+  end
+
   // site table
   // Sites of a tile are handed over in list order and retire in tag order, so
   // the table marks the first site of each tile and the site index is counted
@@ -59,24 +96,16 @@ module cdm_collect
   logic [ROB_DEPTH-1:0]                site_orient;
   logic [ROB_DEPTH-1:0]                site_window_error;
   logic [ROB_DEPTH-1:0][LANE_BITS-1:0] site_lane;
-  logic [LANE_BITS-1:0]                disp_lane;
-
-  always_comb begin
-    disp_lane = '0;
-    for (int l = 0; l < LANES; l++) begin
-      disp_lane = disp_lane | ({LANE_BITS{disp_valid[l]}} & LANE_BITS'(l));
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ROB_DEPTH; e++) begin
-      if (|disp_valid && disp_tag == TAG_BITS'(e)) begin
-        site_first[e] <= disp_site == 9'd0;
-        site_tile[e] <= disp_tile;
-        site_field[e] <= disp_desc[19:12];
-        site_orient[e] <= disp_desc[11];
-        site_window_error[e] <= disp_desc[11] ? disp_desc[10:6] > 5'd16 : disp_desc[5:0] > 6'd48;
-        site_lane[e] <= disp_lane;
+      if (hand_write[e]) begin
+        site_first[e] <= hand_first;
+        site_tile[e] <= hand_tile;
+        site_field[e] <= hand_field;
+        site_orient[e] <= hand_orient;
+        site_window_error[e] <= hand_window_error;
+        site_lane[e] <= hand_lane;
       end
     end
   end
@@ -130,114 +159,162 @@ module cdm_collect
     end
   end
 
-  // head of the buffer
+  // retire register
+  // The head entry is read into this register ahead of its retirement, so the
+  // retirement decision starts from flops instead of the 32-way read.
   logic [TAG_BITS-1:0]  head;
-  logic                 head_valid;
-  logic                 head_first;
-  logic [7:0]           head_tile;
-  logic [7:0]           head_field;
-  logic                 head_orient;
-  logic                 head_window_error;
-  logic [LANE_BITS-1:0] head_lane;
-  logic [15:0]          head_cd;
-  logic [15:0]          head_bias;
-  logic                 head_no_edge;
-  logic                 head_hold;
-  logic                 head_buffer;
-  logic                 head_measured;
-  logic [8:0]           head_site;
-  logic [8:0]           site_count;
+  logic                 ret_valid;
+  logic                 ret_first;
+  logic [7:0]           ret_tile;
+  logic [7:0]           ret_field;
+  logic                 ret_orient;
+  logic                 ret_window_error;
+  logic [LANE_BITS-1:0] ret_lane;
+  logic [15:0]          ret_cd;
+  logic [15:0]          ret_bias;
+  logic                 ret_no_edge;
+  logic                 ret_hold;
+  logic                 ret_buffer;
+  logic                 ret_measured;
+  logic                 ret_open;
+  logic                 head_take;
+  logic                 retire_now;
 
-  assign head_valid = rob_valid[head];
-  assign head_first = site_first[head];
-  assign head_tile = site_tile[head];
-  assign head_field = site_field[head];
-  assign head_orient = site_orient[head];
-  assign head_window_error = site_window_error[head];
-  assign head_lane = site_lane[head];
-  assign head_cd = rob_cd[head];
-  assign head_bias = rob_bias[head];
-  assign head_no_edge = rob_no_edge[head];
-  assign head_hold = rob_hold[head];
-  assign head_buffer = rob_buffer[head];
-  assign head_measured = !head_no_edge && !head_window_error;
-  assign head_site = head_first ? 9'd0 : site_count;
+  assign ret_open = ~ret_valid | retire_now;
+  assign head_take = ret_open & rob_valid[head];
 
-  // retirement
-  // res_ready comes straight from the pin and is kept last in these terms, because it
-  // arrives halfway through the cycle.
-  logic copy_busy;
-  logic head_ready;
-  logic result_free;
-  logic retire_now;
-  logic store_profile;
-  logic start_copy;
-  logic release_direct;
-
-  assign head_ready = head_valid & ~copy_busy & (~head_measured | st_ready);
-  assign result_free = ~res_valid | res_ready;
-  assign retire_now = head_ready & result_free;
-  assign st_valid = head_valid & ~copy_busy & head_measured & result_free;
-  assign st_field = head_field;
-  assign st_orient = head_orient;
-  assign st_bias = head_bias;
-
-  assign store_profile = (pf_count < 7'd64);
-  assign start_copy = retire_now & head_hold & store_profile;
-  assign release_direct = retire_now & head_hold & ~store_profile;
+  always_ff @(posedge clk) begin
+    if (ret_open) begin
+      ret_first <= site_first[head];
+      ret_tile <= site_tile[head];
+      ret_field <= site_field[head];
+      ret_orient <= site_orient[head];
+      ret_window_error <= site_window_error[head];
+      ret_lane <= site_lane[head];
+      ret_cd <= rob_cd[head];
+      ret_bias <= rob_bias[head];
+      ret_no_edge <= rob_no_edge[head];
+      ret_hold <= rob_hold[head];
+      ret_buffer <= rob_buffer[head];
+      ret_measured <= !rob_no_edge[head] && !site_window_error[head];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rob_valid <= '0;
       head <= '0;
-      site_count <= '0;
-      retire <= 1'b0;
+      ret_valid <= 1'b0;
     end else begin
       for (int e = 0; e < ROB_DEPTH; e++) begin
         if (write_hit[e]) begin
           rob_valid[e] <= 1'b1;
-        end else if (retire_now && head == TAG_BITS'(e)) begin
+        end else if (head_take && head == TAG_BITS'(e)) begin
           rob_valid[e] <= 1'b0;
         end
       end
-      if (retire_now) begin
+      if (head_take) begin
         head <= head + 1'b1;
-        site_count <= head_site + 9'd1;
+      end
+      if (ret_open) begin
+        ret_valid <= rob_valid[head];
+      end
+    end
+  end
+
+  // retirement
+  logic       copy_busy;
+  logic       skid_valid;
+  logic       ret_ready;
+  logic       store_profile;
+  logic       start_copy;
+  logic       release_direct;
+  logic [8:0] ret_site;
+  logic [8:0] site_count;
+
+  assign ret_ready = ret_valid & ~copy_busy & ~skid_valid;
+  assign retire_now = ret_ready & (~ret_measured | st_ready);
+  assign st_valid = ret_ready & ret_measured;
+  assign st_field = ret_field;
+  assign st_orient = ret_orient;
+  assign st_bias = ret_bias;
+
+  assign store_profile = (pf_count < 7'd64);
+  assign start_copy = retire_now & ret_hold & store_profile;
+  assign release_direct = retire_now & ret_hold & ~store_profile;
+  assign ret_site = ret_first ? 9'd0 : site_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      site_count <= '0;
+      retire <= 1'b0;
+    end else begin
+      if (retire_now) begin
+        site_count <= ret_site + 9'd1;
       end
       retire <= retire_now;
     end
   end
 
-  // result output register
+  // result buffer
+  // res_ready goes only to the load enables of the output register and the skid
+  // entry, because it arrives halfway through the cycle. A result retires only
+  // while the skid entry is empty, so a result not taken at the port moves there.
+  logic [61:0] result;
+  logic [61:0] skid_data;
+  logic        res_load;
+
+  // A site without a measured CD reports zero CD and bias.
+  assign result = {ret_hold & store_profile, ret_window_error, ret_no_edge, ret_hold,
+                   {16{ret_measured}} & ret_bias, {16{ret_measured}} & ret_cd,
+                   ret_orient, ret_field, ret_tile, ret_site};
+  assign res_load = ~res_valid | res_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
-    end else if (result_free) begin
-      res_valid <= head_ready;
+      skid_valid <= 1'b0;
+    end else begin
+      if (res_load) begin
+        res_valid <= skid_valid | retire_now;
+      end
+      skid_valid <= ~res_load & (skid_valid | retire_now);
     end
   end
 
-  // A site without a measured CD reports zero CD and bias.
   always_ff @(posedge clk) begin
     if (retire_now) begin
-      res_data[61:0] <= {head_hold & store_profile, head_window_error, head_no_edge, head_hold,
-                         {16{head_measured}} & head_bias, {16{head_measured}} & head_cd,
-                         head_orient, head_field, head_tile, head_site};
+      skid_data <= result;
+    end
+    if (res_load & (skid_valid | retire_now)) begin
+      res_data[61:0] <= skid_valid ? skid_data : result;
     end
   end
 
   assign res_data[63:62] = 2'b00;
 
   // profile copy-out
-  logic copy_reading;
-  logic copy_end;
+  // Each lane has its own copy of the buffer and word select, and the lane's copy
+  // data is registered here before the select over lanes. Only the copied lane's
+  // select moves. The copy to the profile store therefore ends a cycle later.
+  logic [LANE_BITS-1:0]    copy_lane;
+  logic [LANES-1:0]        copy_pick;
+  logic [2:0]              copy_index;
+  logic                    copy_reading;
+  logic                    copy_end;
+  logic                    copy_staged;
+  logic [2:0]              staged_index;
+  logic [LANES-1:0][63:0]  copy_data;
+  logic [63:0]             picked_data;
+  logic                    copy_release_buffer;
 
-  assign copy_end = copy_reading & (copy_word == 3'd7);
+  assign copy_end = copy_reading & (copy_index == 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_busy <= 1'b0;
       copy_reading <= 1'b0;
+      copy_staged <= 1'b0;
       pf_word_valid <= 1'b0;
       pf_commit <= 1'b0;
     end else begin
@@ -251,25 +328,46 @@ module cdm_collect
       end else if (copy_end) begin
         copy_reading <= 1'b0;
       end
-      pf_word_valid <= copy_reading;
+      copy_staged <= copy_reading;
+      pf_word_valid <= copy_staged;
       pf_commit <= pf_word_valid & (pf_word_index == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_copy) begin
-      copy_lane <= head_lane;
-      copy_buffer <= head_buffer;
-      copy_word <= 3'd0;
+      copy_lane <= ret_lane;
+      copy_release_buffer <= ret_buffer;
+      copy_index <= 3'd0;
     end else if (copy_reading) begin
-      copy_word <= copy_word + 3'd1;
+      copy_index <= copy_index + 3'd1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (start_copy) begin
+        copy_pick[l] <= ret_lane == LANE_BITS'(l);
+      end
+      if (start_copy && ret_lane == LANE_BITS'(l)) begin
+        copy_buffer[l] <= ret_buffer;
+        copy_word[l] <= 3'd0;
+      end else if (copy_reading && copy_pick[l]) begin
+        copy_word[l] <= copy_word[l] + 3'd1;
+      end
+    end
+    staged_index <= copy_index;
+    copy_data <= lane_copy_data;
+  end
+
+  always_comb begin
+    picked_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      picked_data = picked_data | ({64{copy_pick[l]}} & copy_data[l]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (copy_reading) begin
-      pf_word <= lane_copy_data[copy_lane];
-      pf_word_index <= copy_word;
+    if (copy_staged) begin
+      pf_word <= picked_data;
+      pf_word_index <= staged_index;
     end
   end
 
@@ -279,7 +377,7 @@ module cdm_collect
   logic [LANE_BITS-1:0] target_lane;
   logic                 target_active;
 
-  assign target_lane = copy_reading ? copy_lane : head_lane;
+  assign target_lane = copy_reading ? copy_lane : ret_lane;
   assign target_active = copy_reading | start_copy | release_direct;
 
   always_ff @(posedge clk) begin
@@ -296,9 +394,9 @@ module cdm_collect
 
   always_ff @(posedge clk) begin
     if (copy_end) begin
-      release_buffer <= copy_buffer;
+      release_buffer <= copy_release_buffer;
     end else if (release_direct) begin
-      release_buffer <= head_buffer;
+      release_buffer <= ret_buffer;
     end
   end
 

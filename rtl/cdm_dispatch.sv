@@ -196,12 +196,15 @@ module cdm_dispatch
 
   // hand-over
   // A lane's desc_ready is still high in the cycle of its strobe, so the lane strobed
-  // now is masked.
+  // now is masked. The mask uses a local copy of the strobe, because disp_valid
+  // drives the lanes across the die.
   logic [LANES-1:0] candidates;
   logic [LANES-1:0] grant;
+  logic [LANES-1:0] last_grant;
+  logic             last_hand;
   logic [5:0]       outstanding;
 
-  assign candidates = lane_desc_ready & ~disp_valid;
+  assign candidates = lane_desc_ready & ~(last_grant & {LANES{last_hand}});
   assign grant = candidates & (~candidates + 1'b1);
   assign hand = (queue_fill != 3'd0) & ~outstanding[5] & (candidates != '0);
 
@@ -209,15 +212,21 @@ module cdm_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       disp_valid <= '0;
+      last_hand <= 1'b0;
       disp_tag <= '1;
       outstanding <= 6'd0;
     end else begin
       disp_valid <= hand ? grant : '0;
+      last_hand <= hand;
       if (hand) begin
         disp_tag <= disp_tag + 1'b1;
       end
       outstanding <= outstanding + {5'd0, hand} - {5'd0, retire};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    last_grant <= grant;
   end
 
   always_ff @(posedge clk) begin

@@ -81,8 +81,8 @@ module cdm_lane
 
   logic [TAG_BITS-1:0]     info_tag [2];
   logic [1:0]              info_orient;
-  logic [15:0]             info_nominal [2];
-  logic [11:0]             info_tolerance [2];
+  logic [16:0]             info_upper [2];
+  logic [16:0]             info_lower [2];
   logic [3:0]              info_skew [2];
   logic [1:0]              info_half;
 
@@ -99,10 +99,13 @@ module cdm_lane
   logic [1:0][7:0]         maximum;
   logic [1:0][1:0][31:0][7:0] profile;
   logic                    measure_buffer;
-  logic [1:0][7:0]         measure_select;
+  logic [1:0][15:0]        measure_select;
   logic [1:0][31:0][7:0]   measure_samples;
 
   logic                    measure_done;
+  logic                    measure_result;
+  logic [TAG_BITS-1:0]     result_tag;
+  logic                    result_hold;
   logic [15:0]             measure_cd;
   logic [15:0]             measure_bias;
   logic                    measure_out_of_tol;
@@ -149,7 +152,7 @@ module cdm_lane
 
   assign alloc_buffer = !available[0];
   assign start = !next_empty && !next_window_error && !fetch_valid && available[alloc_buffer];
-  assign window_result = !next_empty && next_window_error && !measure_done;
+  assign window_result = !next_empty && next_window_error && !measure_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -178,8 +181,8 @@ module cdm_lane
       if (start && alloc_buffer == 1'(buffer)) begin
         info_tag[buffer] <= next_tag;
         info_orient[buffer] <= next_orient;
-        info_nominal[buffer] <= next_nominal;
-        info_tolerance[buffer] <= next_tolerance;
+        info_upper[buffer] <= {1'b0, next_nominal} + {5'd0, next_tolerance};
+        info_lower[buffer] <= {5'd0, next_tolerance} - {1'b0, next_nominal};
         info_skew[buffer] <= next_bx[3:0] + next_by[3:0];
         info_half[buffer] <= next_half;
       end
@@ -315,13 +318,13 @@ module cdm_lane
   end
 
   // buffer select of the measurement
-  // Sixteen copies of the select drive 32 sample bits each. A copy reloads
+  // Thirty-two copies of the select drive 16 sample bits each. A copy reloads
   // from its neighbour rather than holding, because synthesis would merge
   // copies with identical inputs into one register with 512 loads.
   always_ff @(posedge clk) begin
     for (int image = 0; image < 2; image++) begin
-      for (int group = 0; group < 8; group++) begin
-        measure_select[image][group] <= last_word ? fill_buffer : measure_select[image][(group + 7) % 8];
+      for (int group = 0; group < 16; group++) begin
+        measure_select[image][group] <= last_word ? fill_buffer : measure_select[image][(group + 15) % 16];
       end
     end
   end
@@ -329,7 +332,7 @@ module cdm_lane
   always_comb begin
     for (int image = 0; image < 2; image++) begin
       for (int k = 0; k < 32; k++) begin
-        measure_samples[image][k] = measure_select[image][k / 4] ? profile[1][image][k] : profile[0][image][k];
+        measure_samples[image][k] = measure_select[image][k / 2] ? profile[1][image][k] : profile[0][image][k];
       end
     end
   end
@@ -344,9 +347,10 @@ module cdm_lane
     .maximum    (maximum),
     .threshold  (threshold),
     .scale      (scale),
-    .nominal    (info_nominal[measure_buffer]),
-    .tolerance  (info_tolerance[measure_buffer]),
+    .upper      (info_upper[measure_buffer]),
+    .lower      (info_lower[measure_buffer]),
     .done       (measure_done),
+    .result     (measure_result),
     .cd         (measure_cd),
     .bias       (measure_bias),
     .out_of_tol (measure_out_of_tol),
@@ -354,11 +358,19 @@ module cdm_lane
   );
 
   // result register
+  // The verdict frees or holds the buffer when the measurement is done, and
+  // CD and bias follow one cycle later. The buffer can be claimed again in
+  // between, so its tag and verdict are kept here.
+  always_ff @(posedge clk) begin
+    result_tag <= info_tag[measure_buffer];
+    result_hold <= measure_out_of_tol;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= measure_done || window_result;
+      res_valid <= measure_result || window_result;
     end
   end
 
@@ -366,12 +378,12 @@ module cdm_lane
   // CD and bias are passed on raw, and the collector clears them for a site
   // without a measured CD.
   always_ff @(posedge clk) begin
-    res_tag <= measure_done ? info_tag[measure_buffer] : next_tag;
+    res_tag <= measure_result ? result_tag : next_tag;
     res_cd <= measure_cd;
     res_bias <= measure_bias;
-    res_no_edge <= measure_done && measure_no_edge;
-    res_hold <= measure_done && measure_out_of_tol;
-    res_buffer <= measure_done && measure_buffer;
+    res_no_edge <= measure_result && measure_no_edge;
+    res_hold <= measure_result && result_hold;
+    res_buffer <= measure_result && measure_buffer;
   end
 
   // profile copy-out
@@ -393,6 +405,6 @@ module cdm_lane
     half1_pending = pending[1];
   end
 
-  assign busy = !next_empty || fetch_valid || !free[0] || !free[1] || in_valid || res_valid;
+  assign busy = !next_empty || fetch_valid || !free[0] || !free[1] || in_valid || measure_result || res_valid;
 
 endmodule

@@ -1,10 +1,11 @@
 // Edge location, interpolation, CD, bias and tolerance of one site. A site
-// enters with start once its buffer holds all sixteen words, and its result
-// is on the outputs while done is high, nine cycles later. The threshold takes
+// enters with start once its buffer holds all sixteen words. Its tolerance
+// verdict and no_edge are ready while done is high, nine cycles later, and CD
+// and bias follow with result one cycle after that. The threshold takes
 // stages 1 and 2 and the four edges are found in stages 3 and 4. Every edge
 // then gets one radix-4 division step in each of stages 5 to 7, and the scaled
 // CD and bias are built up in carry-save form while the digits arrive, so that
-// stages 8 and 9 only resolve carries.
+// stages 8 to 10 only resolve carries.
 module cdm_lane_measure (
   input  logic                  clk,
   input  logic                  rst,
@@ -14,9 +15,10 @@ module cdm_lane_measure (
   input  logic [1:0][7:0]       maximum,
   input  logic [7:0]            threshold,
   input  logic [15:0]           scale,
-  input  logic [15:0]           nominal,
-  input  logic [11:0]           tolerance,
+  input  logic [16:0]           upper,
+  input  logic [16:0]           lower,
   output logic                  done,
+  output logic                  result,
   output logic [15:0]           cd,
   output logic [15:0]           bias,
   output logic                  out_of_tol,
@@ -29,7 +31,7 @@ module cdm_lane_measure (
   localparam int RIGHT     = 1;
   localparam int COPIES    = 2;
 
-  logic [9:1]                  stage;
+  logic [10:1]                 stage;
 
   logic [1:0][7:0]             span;
   logic [1:0][8:0][15:0]       level_rows;
@@ -141,6 +143,7 @@ module cdm_lane_measure (
   logic [13:0]                 cd_high;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]                 bias_high;
+  logic [18:0]                 cd_product;
   logic [19:0]                 bias_product;
   logic [1:0]                  beyond;
   logic                        upper_valid;
@@ -151,11 +154,12 @@ module cdm_lane_measure (
     if (rst) begin
       stage <= '0;
     end else begin
-      stage <= {stage[8:1], start};
+      stage <= {stage[9:1], start};
     end
   end
 
   assign done = stage[9];
+  assign result = stage[10];
 
   // Registers that are read only in the stage right after they are loaded
   // take a new value in every cycle and need no enable.
@@ -227,17 +231,14 @@ module cdm_lane_measure (
   end
 
   // highest crossing on the left, lowest on the right
+  // Each bit tests the others with its own OR tree, because a running
+  // flag would become a chain through all sixteen segments.
   always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int i = 15; i >= 0; i--) begin
-      left_hot[i] = crossing[i] && !taken;
-      taken = taken || crossing[i];
+    for (int i = 0; i < 16; i++) begin
+      left_hot[i] = crossing[i] && !(|(crossing[15:0] >> (i + 1)));
     end
-    taken = 1'b0;
     for (int i = 0; i < 15; i++) begin
-      right_hot[i] = crossing[16 + i] && !taken;
-      taken = taken || crossing[16 + i];
+      right_hot[i] = crossing[16 + i] && !(|15'(crossing[30:16] << (15 - i)));
     end
   end
 
@@ -528,8 +529,10 @@ module cdm_lane_measure (
   always_ff @(posedge clk) begin
     product_sum <= product_sum_next;
     product_carry <= product_carry_next;
-    upper_sum <= {1'b0, nominal} + {5'd0, tolerance};
-    lower_difference <= {5'd0, tolerance} - {1'b0, nominal};
+    upper_sum <= upper;
+    lower_difference <= lower;
+    upper_valid <= !upper_sum[16] && upper_sum[15:0] != 16'hFFFF;
+    lower_valid <= lower_difference[16];
   end
 
   // CD, bias and tolerance bounds in carry-save form (stage 8)
@@ -613,13 +616,18 @@ module cdm_lane_measure (
     end
   end
 
-  // CD saturation, bias clamp and tolerance (stage 9)
+  // CD, bias and tolerance (stage 9)
   assign cd_high = cd_high_sum + cd_high_carry + {13'd0, cd_low_carry};
   assign bias_high = bias_high_sum + bias_high_carry + {15'd0, bias_low_carry};
-  assign bias_product = {bias_high, bias_low};
 
+  always_ff @(posedge clk) begin
+    cd_product <= {cd_high[12:0], cd_low};
+    bias_product <= {bias_high, bias_low};
+  end
+
+  // CD saturation and bias clamp (stage 10)
   always_comb begin
-    cd = |cd_high[12:10] ? 16'hFFFF : {cd_high[9:0], cd_low};
+    cd = |cd_product[18:16] ? 16'hFFFF : cd_product[15:0];
     if (bias_product[19:15] == 5'b00000 || bias_product[19:15] == 5'b11111) begin
       bias = bias_product[15:0];
     end else if (bias_product[19]) begin
@@ -636,8 +644,6 @@ module cdm_lane_measure (
     for (int bound = 0; bound < 2; bound++) begin
       beyond[bound] = bound_carry_out[bound] ? bound_sign_plus[bound] : bound_sign[bound];
     end
-    upper_valid = !upper_sum[16] && upper_sum[15:0] != 16'hFFFF;
-    lower_valid = lower_difference[16];
   end
 
   // The collector clears CD and bias of a site without edges.

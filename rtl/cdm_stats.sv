@@ -86,11 +86,19 @@ module cdm_stats (
     end
   end
 
-  // The square of the bias takes two stages: three byte products here, their sum in
-  // the entry stage.
-  logic [15:0]        read_square_high;
-  logic signed [16:0] read_cross;
-  logic [15:0]        read_square_low;
+  // The square of the bias takes two stages. Here the bias is split into an 8-bit
+  // signed high byte and two 4-bit low digits, and six 8 by 4 products are formed.
+  logic [7:0]         bias_high;
+  logic [7:0]         bias_low;
+  logic signed [11:0] read_high_high;
+  logic signed [11:0] read_high_mid;
+  logic signed [11:0] read_high_low_upper;
+  logic signed [11:0] read_high_low_lower;
+  logic [11:0]        read_low_upper;
+  logic [11:0]        read_low_lower;
+
+  assign bias_high = wait_bias[15:8];
+  assign bias_low = wait_bias[7:0];
 
   always_ff @(posedge clk) begin
     if (wait_read | rb_read) begin
@@ -98,11 +106,35 @@ module cdm_stats (
     end
     if (wait_read) begin
       read_bias <= wait_bias;
-      read_square_high <= 16'($signed(wait_bias[15:8]) * $signed(wait_bias[15:8]));
-      read_cross <= $signed(wait_bias[15:8]) * $signed({1'b0, wait_bias[7:0]});
-      read_square_low <= wait_bias[7:0] * wait_bias[7:0];
+      read_high_high <= 12'($signed(bias_high) * $signed(bias_high[7:4]));
+      read_high_mid <= 12'($signed(bias_high) * $signed({1'b0, bias_high[3:0]}));
+      read_high_low_upper <= 12'($signed(bias_high) * $signed({1'b0, bias_low[7:4]}));
+      read_high_low_lower <= 12'($signed(bias_high) * $signed({1'b0, bias_low[3:0]}));
+      read_low_upper <= bias_low * bias_low[7:4];
+      read_low_lower <= bias_low * bias_low[3:0];
     end
   end
+
+  // adders
+  // The 32-bit sums use a parallel-prefix carry network, because the ripple adder
+  // from synthesis is too slow for these stages.
+  function automatic logic [47:0] prefix_add(logic [47:0] left, logic [47:0] right);
+    logic [47:0] carry_gen;
+    logic [47:0] carry_prop;
+    carry_gen = left & right;
+    carry_prop = left ^ right;
+    for (int span = 1; span < 48; span = span * 2) begin
+      for (int i = 47; i >= span; i--) begin
+        carry_gen[i] = carry_gen[i] | (carry_prop[i] & carry_gen[i - span]);
+        carry_prop[i] = carry_prop[i] & carry_prop[i - span];
+      end
+    end
+    return left ^ right ^ {carry_gen[46:0], 1'b0};
+  endfunction
+
+  function automatic logic [1:0][31:0] compress(logic [31:0] first, logic [31:0] second, logic [31:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
 
   // entry stage
   logic [1:0][127:0] map_rdata;
@@ -116,6 +148,8 @@ module cdm_stats (
   logic              update_valid;
   logic [8:0]        update_entry;
   logic [127:0]      update_word;
+  logic              update_carry;
+  logic [127:0]      update_full;
 
   assign read_word = map_rdata[read_entry[8]];
 
@@ -127,6 +161,26 @@ module cdm_stats (
     end
   end
 
+  // square sum
+  logic [5:0][31:0] square_term;
+  logic [1:0][31:0] square_first;
+  logic [1:0][31:0] square_second;
+  logic [1:0][31:0] square_third;
+  logic [1:0][31:0] square_fourth;
+  logic [31:0]      square;
+
+  assign square_term[0] = {20'd0, read_low_lower};
+  assign square_term[1] = {16'd0, read_low_upper, 4'd0};
+  assign square_term[2] = {{11{read_high_low_lower[11]}}, read_high_low_lower, 9'd0};
+  assign square_term[3] = {{7{read_high_low_upper[11]}}, read_high_low_upper, 13'd0};
+  assign square_term[4] = {{4{read_high_mid[11]}}, read_high_mid, 16'd0};
+  assign square_term[5] = {read_high_high, 20'd0};
+  assign square_first = compress(square_term[0], square_term[1], square_term[2]);
+  assign square_second = compress(square_term[3], square_term[4], square_term[5]);
+  assign square_third = compress(square_first[0], square_first[1], square_second[0]);
+  assign square_fourth = compress(square_third[0], square_third[1], square_second[1]);
+  assign square = 32'(prefix_add({16'd0, square_fourth[0]}, {16'd0, square_fourth[1]}));
+
   // A site read right behind one to the same entry finds the older update in the
   // update register in this cycle and takes it instead of the stale SRAM word. The
   // selection is made here so that the update stage carries no loop.
@@ -136,8 +190,8 @@ module cdm_stats (
     if (read_valid) begin
       entry_index <= read_entry;
       entry_bias <= read_bias;
-      entry_square <= {read_square_high, 16'd0} + {{6{read_cross[16]}}, read_cross, 9'd0} + {16'd0, read_square_low};
-      entry_word <= forward ? update_word : read_word;
+      entry_square <= square;
+      entry_word <= forward ? update_full : read_word;
     end
   end
 
@@ -150,7 +204,7 @@ module cdm_stats (
   logic         first;
   logic [15:0]  new_count;
   logic [31:0]  new_sum;
-  logic [47:0]  new_sumsq;
+  logic [32:0]  new_sumsq_low;
   logic [15:0]  new_min;
   logic [15:0]  new_max;
 
@@ -158,10 +212,15 @@ module cdm_stats (
   assign first = (old_count == 16'd0);
 
   assign new_count = (old_count == 16'hFFFF) ? old_count : old_count + 16'd1;
-  assign new_sum = old_sum + {{16{entry_bias[15]}}, entry_bias};
-  assign new_sumsq = old_sumsq + {16'd0, entry_square};
+  assign new_sum = 32'(prefix_add({16'd0, old_sum}, {16'd0, {16{entry_bias[15]}}, entry_bias}));
+  assign new_sumsq_low = 33'(prefix_add({16'd0, old_sumsq[31:0]}, {16'd0, entry_square}));
   assign new_min = (first || $signed(entry_bias) < $signed(old_min)) ? entry_bias : old_min;
   assign new_max = (first || $signed(entry_bias) > $signed(old_max)) ? entry_bias : old_max;
+
+  // The carry into the upper 16 bits of the sum of squares is added where the word
+  // leaves the update register, for the write slot and for the forward path, so the
+  // update stage holds a 32-bit add only.
+  assign update_full = {update_word[127:96], update_word[95:80] + {15'd0, update_carry}, update_word[79:0]};
 
   logic write_pending;
 
@@ -182,7 +241,8 @@ module cdm_stats (
   always_ff @(posedge clk) begin
     if (entry_valid) begin
       update_entry <= entry_index;
-      update_word <= {new_max, new_min, new_sumsq, new_sum, new_count};
+      update_word <= {new_max, new_min, old_sumsq[47:32], new_sumsq_low[31:0], new_sum, new_count};
+      update_carry <= new_sumsq_low[32];
     end
   end
 
@@ -228,7 +288,7 @@ module cdm_stats (
   logic             sweep_write;
 
   assign sweep_write = clear_start | sweeping;
-  assign map_wdata = sweep_write ? 128'd0 : update_word;
+  assign map_wdata = sweep_write ? 128'd0 : update_full;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
