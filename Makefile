@@ -24,13 +24,17 @@ SETTINGS := flow/settings.tcl flow/helpers.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place scan ci-flow ci picture test clean
+.PHONY: synth floorplan pdn place scan cts groute droute finish signoff ci-flow ci picture test clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(LOGS)/check_floorplan.ok
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 scan: $(BUILD)/5_scan.odb $(LOGS)/check_scan.ok
+cts: $(BUILD)/6_1_cts.odb
+groute: $(BUILD)/6_2_grt.odb
+droute: $(BUILD)/6_3_route.odb
+finish: $(BUILD)/6_final.gds
 
 $(LOGS):
 	mkdir -p $@
@@ -63,6 +67,26 @@ $(LOGS)/check_scan.ok: scripts/check_floorplan.tcl flow/netlist.tcl $(SETTINGS) 
 	CHECK_SETTINGS=flow/settings.tcl CHECK_ODB=$(BUILD)/5_scan.odb CHECK_LEVEL=scan $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_scan.log 2>&1 \
 	  || (tail -30 $(LOGS)/check_scan.log; exit 1)
 	touch $@
+
+ROUTE_SETTINGS := $(SETTINGS) flow/settings_route.tcl
+
+$(BUILD)/6_1_cts.odb: flow/cts.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/5_scan.odb $(LOGS)/check_scan.ok
+	$(RUN_OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+
+$(BUILD)/6_2_grt.odb: flow/route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_1_cts.odb
+	$(RUN_OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+
+$(BUILD)/6_3_route.odb: flow/detail.tcl $(ROUTE_SETTINGS) $(BUILD)/6_2_grt.odb
+	$(RUN_OPENROAD) flow/detail.tcl > $(LOGS)/detail.log 2>&1 || (tail -20 $(LOGS)/detail.log; exit 1)
+
+$(BUILD)/6_final.gds: flow/finish.tcl $(ROUTE_SETTINGS) $(BUILD)/6_3_route.odb
+	$(RUN_OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+
+# Sign-off runs the signoff tool over the whole build and the project's own
+# checks. The tool's configuration names build/cdm, so this target serves only
+# the default build folder.
+signoff: $(BUILD)/6_final.gds
+	CDM_BUILD=$(BUILD) scripts/signoff.sh
 
 # CI stops after global placement. The floorplan check covers the macros, the
 # power stage every supply pin, and the global placement part reads the

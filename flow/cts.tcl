@@ -2,9 +2,9 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-read_db $route_build/5_scan.odb
+read_db $build/5_scan.odb
 read_corner_timing
-set reports $route_build/reports
+set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -118,4 +118,4 @@ puts [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / 
 if {$slvt > $slvt_share_max * $cells} {
   error "SLVT share is above [expr {100 * $slvt_share_max}]%"
 }
-write_db $route_build/6_1_cts.odb
+write_db $build/6_1_cts.odb

@@ -2,9 +2,8 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-read_db $route_build/6_2_grt.odb
-set reports $route_build/reports
-set_thread_count $route_threads
+read_db $build/6_2_grt.odb
+set reports $build/reports
 
 # overflow gate
 # Overflow left by the global route only turns into violations here, so a
@@ -36,7 +35,7 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db $route_build/6_3_route.odb
+write_db $build/6_3_route.odb
 if {$violations} {
   error "$violations routing violations remain, see $reports/route_drc.rpt"
 }

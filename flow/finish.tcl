@@ -2,9 +2,9 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-read_db $route_build/6_3_route.odb
-set final $route_build/6_final
-set logs $route_build/logs
+read_db $build/6_3_route.odb
+set final $build/6_final
+set logs $build/logs
 file mkdir $logs
 
 # database and netlist
@@ -27,14 +27,14 @@ foreach lef [kit_lefs] {
   append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub {<lef-files>.*?</lef-files>} $tech $lef_entries tech
-set handle [open $route_build/klayout.lyt w]
+set handle [open $build/klayout.lyt w]
 puts -nonewline $handle $tech
 close $handle
 
 set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
 exec klayout -zz -rd design_name=$design -rd in_def=$final.def \
   -rd in_files=[join $gds_files] -rd seal_file= -rd layer_map= \
-  -rd out_file=$final.gds -rd tech_file=$route_build/klayout.lyt \
+  -rd out_file=$final.gds -rd tech_file=$build/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py > $logs/gds.log 2>@1
 
 # via check

@@ -55,6 +55,23 @@ proc macro_group {inst} {
   return {}
 }
 
+# Inner edges of the bank ring, in database units: left, bottom, right, top.
+# Banks 12, 11, 4 and 0 face the interior from the west, south, east and north.
+proc ring_interior {block} {
+  foreach inst [$block getInsts] {
+    set group [macro_group $inst]
+    if {[lindex $group 0] eq "bank"} {
+      set box([lindex $group 1]) [$inst getBBox]
+    }
+  }
+  foreach index {12 11 4 0} {
+    if {![info exists box($index)]} {
+      error "no bank $index"
+    }
+  }
+  return [list [$box(12) xMax] [$box(11) yMax] [$box(4) xMin] [$box(0) yMin]]
+}
+
 # Every stage after the floorplan times the design the same way: the slow
 # corner, the functional constraints and the platform's wire estimates. M8 and
 # M9 get the extraction rules' resistance, which the platform leaves out.

@@ -2,10 +2,10 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-read_db $route_build/6_1_cts.odb
+read_db $build/6_1_cts.odb
 set ::clock_tree_built 1
 read_corner_timing
-set reports $route_build/reports
+set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,16 +48,6 @@ gui::dump_heatmap Routing $reports/congestion.csv
 # cut into tiles. The ring interior lies between the inner edges of the bank
 # ring, and the crossbar box holds the middle 80% of the crossbar registers
 # along each axis.
-proc bank_box {index} {
-  global block
-  foreach inst [$block getInsts] {
-    if {[macro_group $inst] eq [list bank $index]} {
-      return [$inst getBBox]
-    }
-  }
-  error "no bank $index"
-}
-
 proc add_usage {key value} {
   global usage crowded_usage
   if {![info exists usage($key)]} {
@@ -71,8 +61,7 @@ proc add_usage {key value} {
 set core [$block getCoreArea]
 set tile_width [expr {double([$core dx]) / $congestion_tiles}]
 set tile_height [expr {double([$core dy]) / $congestion_tiles}]
-set regions [dict create interior \
-  [list [[bank_box 12] xMax] [[bank_box 11] yMax] [[bank_box 4] xMin] [[bank_box 0] yMin]]]
+set regions [dict create interior [ring_interior $block]]
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
@@ -136,4 +125,4 @@ foreach corner $timing_corners {
   puts "corner $corner"
   report_check_types -scenes $corner -max_delay -min_delay -format slack_only
 }
-write_db $route_build/6_2_grt.odb
+write_db $build/6_2_grt.odb

@@ -20,15 +20,17 @@ set row_height 0.27
 # DFFHQx4 has no scan twin, so flops must land on DFFHQN. The platform bars the
 # smallest drive strengths and the cells that scan and gating add later.
 set synth_corner SS
-set synth_period 888.9
+# Logic is mapped for 700 ps, which leaves a fifth of the 888.9 ps period to
+# wires.
+set map_period 700
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set slvt_share_max 0.32
 
 # floorplan
 # Sizes in um. Every macro edge that faces rows sits on the 2.16 um grid, which
 # is both a row boundary (8 rows) and an M4 track, so the SRAM pins are on track.
-set core_width 286.20
-set core_height 229.50
+set core_width 296.352
+set core_height 237.06
 set core_margin 2.16
 set macro_grid 2.16
 set macro_grid_x 0.432
@@ -85,8 +87,20 @@ set m7_pitch 21.6
 set top_width 1.6
 set top_pitch 21.6
 
+# The floorplan check holds the core to its start utilization, synthesized
+# cells and macros over the core area, within half a point.
+set start_utilization 0.56
+set start_utilization_tolerance 0.005
+
 # placement
 set place_density 0.62
+set place_setup_margin 0
+set place_repair_iterations 1000
+
+# The crossbar box holds the crossbar and the allocator, about 11,000 cells.
+set crossbar_region_pattern {^u_(xbar|bank_alloc)\.}
+set crossbar_box_width 64.8
+set crossbar_box_height 43.2
 set utilization_range {0.45 0.70}
 
 # scan

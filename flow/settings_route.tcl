@@ -1,8 +1,5 @@
 # Clock tree, routing and finishing settings of cdm, read after settings.tcl
 
-set route_build $root/build/route
-set route_threads 6
-
 # corners
 # Setup is repaired at the slow corner and hold at both. Every corner shares
 # the platform's wire estimates and the functional constraints.

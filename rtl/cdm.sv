@@ -99,7 +99,8 @@ module cdm
   logic        pix_tile_done;
   logic        pix_tile_bad;
   logic        pix_error;
-  logic [15:0] wr_mask_next;
+  logic        wr_beat;
+  logic [3:0]  wr_beat_bank;
   logic [15:0] wr_en;
   logic [15:0] wr_sel_b;
   logic [7:0]  wr_addr;
@@ -117,7 +118,8 @@ module cdm
     .tile_done    (pix_tile_done),
     .tile_bad     (pix_tile_bad),
     .error_pulse  (pix_error),
-    .wr_mask_next (wr_mask_next),
+    .wr_beat      (wr_beat),
+    .wr_beat_bank (wr_beat_bank),
     .wr_en        (wr_en),
     .wr_sel_b     (wr_sel_b),
     .wr_addr      (wr_addr),
@@ -208,7 +210,8 @@ module cdm
     .fetch_req       (fetch_req),
     .fetch_origin    (fetch_origin),
     .fetch_ack       (fetch_ack),
-    .wr_mask_next    (wr_mask_next),
+    .wr_beat         (wr_beat),
+    .wr_beat_bank    (wr_beat_bank),
     .bank_req_valid  (bank_req_valid),
     .bank_req_origin (bank_req_origin),
     .bank_req_lane   (bank_req_lane),

@@ -17,7 +17,8 @@ module cdm_ingest (
   output logic         tile_bad,
   output logic         error_pulse,
 
-  output logic [15:0]  wr_mask_next,
+  output logic         wr_beat,
+  output logic [3:0]   wr_beat_bank,
   output logic [15:0]  wr_en,
   output logic [15:0]  wr_sel_b,
   output logic [7:0]   wr_addr,
@@ -139,16 +140,19 @@ module cdm_ingest (
   // banks of the two blocks
   assign bank_a = {beat_q[2:0], 1'b0} + beat_q[8:5];
 
+  // The allocator registers its own rotated mask of the two banks, so it takes
+  // the beat one stage before the first write stage.
+  assign wr_beat = write;
+  assign wr_beat_bank = bank_a;
+
   // first write stage, one cycle ahead of the bank write
   always_ff @(posedge clk) begin
     if (rst) begin
       write_q <= 1'b0;
-      wr_mask_next <= '0;
       tile_done <= 1'b0;
       tile_bad <= 1'b0;
     end else begin
       write_q <= write;
-      wr_mask_next <= write ? (16'd1 << bank_a) | (16'd1 << (bank_a + 4'd1)) : '0;
       tile_done <= tile_end;
       tile_bad <= tile_end && tile_end_bad;
     end
@@ -169,7 +173,7 @@ module cdm_ingest (
     if (rst) begin
       wr_en <= '0;
     end else begin
-      wr_en <= wr_mask_next;
+      wr_en <= write_q ? (16'd1 << write_bank_a) | (16'd1 << (write_bank_a + 4'd1)) : '0;
     end
     if (write_q) begin
       wr_sel_b <= 16'd1 << (write_bank_a + 4'd1);

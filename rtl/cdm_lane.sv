@@ -164,8 +164,9 @@ module cdm_lane
     end
   end
 
-  // The allocator reads the origin once more in the cycle after fetch_ack. A
-  // start can come in that cycle at the earliest, so the origin holds until its end.
+  // The allocator reads the origin in the cycle in which the lane sees
+  // fetch_ack. A start can come no earlier than the next cycle, so the origin
+  // holds until the end of that one.
   always_ff @(posedge clk) begin
     if (start) begin
       fetch_origin_hold <= {next_half, next_orient, next_by, next_bx};

@@ -1,5 +1,5 @@
 # Floorplan and scan check of cdm, run by the Makefile with CHECK_SETTINGS,
-# CHECK_ODB and CHECK_LEVEL (floorplan, global or scan) in the environment
+# CHECK_ODB and CHECK_LEVEL (floorplan, global, scan or final) in the environment
 
 foreach name {CHECK_SETTINGS CHECK_ODB CHECK_LEVEL} {
   if {![info exists ::env($name)]} {
@@ -10,7 +10,7 @@ foreach name {CHECK_SETTINGS CHECK_ODB CHECK_LEVEL} {
 set settings_file $::env(CHECK_SETTINGS)
 set odb_file $::env(CHECK_ODB)
 set level $::env(CHECK_LEVEL)
-if {$level ni {floorplan global scan}} {
+if {$level ni {floorplan global scan final}} {
   puts "FAIL unknown level $level"
   exit 2
 }
@@ -199,19 +199,31 @@ if {$row_hits} {
 }
 
 # utilization
+# Taps and fill are left out, so the floorplan's figure is the start
+# utilization of the synthesized cells and the macros.
 set cell_area 0.0
 set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
+    continue
   }
+  if {[$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
 lassign $utilization_range low high
-if {$utilization < $low || $utilization > $high} {
+if {$level eq "floorplan"} {
+  if {abs($utilization - $start_utilization) > $start_utilization_tolerance} {
+    fail "start utilization [format %.3f $utilization], planned $start_utilization"
+  } else {
+    pass "start utilization [format %.3f $utilization], planned $start_utilization"
+  }
+} elseif {$utilization < $low || $utilization > $high} {
   fail "utilization [format %.3f $utilization] outside $low to $high"
 } else {
   pass "utilization [format %.3f $utilization] within $low to $high"
@@ -501,6 +513,28 @@ if {$level eq "scan"} {
   }
   if {$bad_chains == 0} {
     pass "$scan_chains chains of $lengths flops, one clock each, ending clear of synchronizers"
+  }
+}
+
+if {$level eq "final"} {
+  # threshold voltage mix
+  set counted 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr counted
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {double($slvt) / max($counted, 1)}]
+  if {$counted == 0 || $share > $slvt_share_max} {
+    fail "SLVT holds [format %.1f [expr {100 * $share}]]% of $counted cells, limit [expr {100 * $slvt_share_max}]%"
+  } else {
+    pass "SLVT holds [format %.1f [expr {100 * $share}]]% of $counted cells"
   }
 }
 

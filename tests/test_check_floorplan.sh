@@ -41,5 +41,5 @@ expect_failure() {
 expect_failure floorplan_sides_swapped "pin pix_data.* is not on the east edge"
 expect_failure floorplan_wide_halo "halo .* below 4.32"
 expect_failure floorplan_west_banks_r0 "bank 12 (west) is MY, planned R0"
-expect_failure floorplan_low_utilization "utilization .* outside 0.20 to 0.30"
+expect_failure floorplan_start_utilization "start utilization .*, planned 0.70"
 exit $status

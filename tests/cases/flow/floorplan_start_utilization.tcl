@@ -1,3 +1,3 @@
-# Flow settings with a utilization window the floorplan cannot meet
+# Flow settings planning a start utilization the floorplan does not have
 source [file join [file dirname [file normalize [info script]]] .. .. .. flow settings.tcl]
-set utilization_range {0.20 0.30}
+set start_utilization 0.70

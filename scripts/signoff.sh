@@ -1,0 +1,36 @@
+#!/bin/sh
+# Sign-off of the built cdm: the signoff tool's whole run, then the project's
+# own checks on the same build. Each step passes or fails as a whole.
+set -u
+cd "$(dirname "$0")/.."
+build=${CDM_BUILD:-build/cdm}
+logs=$build/logs/signoff
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    tail -30 "$logs/$name.log"
+    echo "FAIL $name ($logs/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+step signoff signoff run signoff/cdm.toml -j "${SIGNOFF_JOBS:-4}"
+tail -1 "$logs/signoff.log"
+step scan_shift scripts/scan_shift_check.sh "$build/6_final.v"
+step four_state scripts/four_state_check.sh
+step floorplan env CHECK_SETTINGS=flow/settings.tcl CHECK_ODB="$build/2_floorplan.odb" CHECK_LEVEL=floorplan \
+  openroad -exit -no_splash scripts/check_floorplan.tcl
+step final env CHECK_SETTINGS=flow/settings.tcl CHECK_ODB="$build/6_final.odb" CHECK_LEVEL=final \
+  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
