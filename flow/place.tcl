@@ -11,36 +11,6 @@ if {$part in {global all}} {
   read_db $build/3_pdn.odb
   read_stage_timing $synth_corner
 
-  # crossbar region
-  # Stage W allows about 150 um of wire from each bank's return register to
-  # the crossbar, and the allocator's grants reach every bank. Left free, the
-  # placer pulls both to one side of the ring, so their cells are bound to a
-  # box at the middle of the ring interior. Other cells may share it.
-  set block [ord::get_db_block]
-  set interior [ring_interior $block]
-  lassign $interior left bottom right top
-  set centre_x [expr {($left + $right) / 2}]
-  set centre_y [expr {($bottom + $top) / 2}]
-  set dbu [$block getDbUnitsPerMicron]
-  set half_width [expr {round($crossbar_box_width * $dbu / 2)}]
-  set half_height [expr {round($crossbar_box_height * $dbu / 2)}]
-  set region [odb::dbRegion_create $block crossbar]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {$centre_x - $half_width}] [expr {$centre_y - $half_height}] \
-    [expr {$centre_x + $half_width}] [expr {$centre_y + $half_height}]
-  set group [odb::dbGroup_create $region crossbar]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $crossbar_region_pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "crossbar region: $members cells in [expr {2.0 * $half_width / $dbu}] x [expr {2.0 * $half_height / $dbu}] um at ([expr {double($centre_x) / $dbu}], [expr {double($centre_y) / $dbu}])"
-  if {$members == 0} {
-    error "no cell matches $crossbar_region_pattern"
-  }
-
   # global placement
   # Port buffers go in first, so the timing-driven passes see the same port
   # drivers as the repair that follows.

@@ -96,11 +96,6 @@ set start_utilization_tolerance 0.005
 set place_density 0.62
 set place_setup_margin 0
 set place_repair_iterations 1000
-
-# The crossbar box holds the crossbar and the allocator, about 11,000 cells.
-set crossbar_region_pattern {^u_(xbar|bank_alloc)\.}
-set crossbar_box_width 64.8
-set crossbar_box_height 43.2
 set utilization_range {0.45 0.70}
 
 # scan
