@@ -6,9 +6,10 @@ module cdm_xcheck_tb;
   localparam int RESET_CYCLES = 100;
   localparam int SITES = 3;
 
-  // The output flops take their reset at the third rising edge after a reset
-  // pin falls (synchronizer flop, two reset flops), so checks start at the fourth.
-  localparam int SETTLE_EDGES = 4;
+  // The output flops take their reset at the fourth rising edge after a reset
+  // pin falls (synchronizer flop, two reset flops, the unit's reset copy), so
+  // checks start at the fifth.
+  localparam int SETTLE_EDGES = 5;
 
   // clocks
   logic clk = 1'b0;
