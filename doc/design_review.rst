@@ -50,9 +50,10 @@ S1    high      A pixel tile that ends early is discarded with the   A tile or l
 S2    high      A map clear during traffic is undone by an update    A clear waits until every result that read its       ``clear``
                 that read its entry before the sweep and writes it   entry has written it, and takes no result until the
                 after.                                               sweep ends.
-S3    high      An asynchronously asserted reset reaches thousands   The synchronizer output passes two ordinary flops,   timing run (reset paths timed as data),
-                of synchronous-reset flops at untimed moments, so a  and only they reset the logic, so assertion is      ``reset_core``
-                result port can show a half-reset word.              timed like release.
+S3    high      An asynchronously asserted reset reaches thousands   The synchronizer output passes two ordinary flops    timing run (reset paths timed as data),
+                of synchronous-reset flops at untimed moments, so a  and a copy register for each unit, bank and lane,   ``reset_core``, four-state check
+                result port can show a half-reset word.              and only the copies reset the logic, so assertion
+                                                                     is timed like release.
 S4    high      A lane that frees an out-of-tolerance buffer         Every out-of-tolerance site holds its buffer until   ``overflow``
                 because the store looked full, or keeps one that is  it retires, and the collector alone decides to copy
                 never copied, deadlocks or copies the wrong samples. or skip, and releases it in both cases.

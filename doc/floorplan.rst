@@ -62,9 +62,9 @@ and the SRAM pins land on M4 tracks in both R0 and MY.
 ================================  ==========  =================================================
 quantity                          value       derivation
 ================================  ==========  =================================================
-core                              286.20 x    cell area 18,035 um2 (Liberty, first complete
-                                  229.50 um   synthesis at 6 lanes) plus macros 19,966 um2,
-                                              at 58% start utilization, aspect 1.25
+core                              296.352 x   cell area 19,302 um2 (frozen RTL's synthesis)
+                                  237.06 um   plus macros 19,966 um2, at 56% start
+                                              utilization and aspect 1.25, on the grid
 die margin                        2.16 um     one grid step around the core
 macro halo                        2.16 um     one grid step, with no rows inside
 pair channel                      12.96 um    two halos and 8.64 um of rows, see below

@@ -304,11 +304,18 @@ Allocation
 
 The allocator keeps, for each lane, a 16-bit vector of the banks that the
 lane still needs and the origin of its site. A lane asks for a new site by
-holding ``fetch_req`` with the origin. The allocator takes it (``fetch_ack``)
-when the lane's vector is empty, or in the cycle of the lane's last grant of
-the current site, so a lane can take one word in every cycle, across sites
-too. The vector is loaded with all ones and each grant clears its own bit,
-so no request is a cycle stale.
+holding ``fetch_req`` with the origin. The allocator takes it in the cycle
+in which the lane's vector is empty, or in the cycle of the lane's last
+grant of the current site, so a lane can take one word in every cycle,
+across sites too. ``fetch_ack`` is registered, so the lane sees it one cycle
+later and holds ``fetch_req`` until then. The vector is full in that cycle,
+so the request is not taken twice, and the allocator reads the origin in
+that cycle. The vector is loaded with all ones and each grant clears its own
+bit, so no request is a cycle stale.
+
+The first plan gave ``fetch_ack`` straight from the diagonal search. After
+placement that path, with its wire to each lane, missed the slow corner by
+550 ps.
 
 In each cycle the allocator matches lanes to banks as follows. The banks
 that the ingest writes in the next cycle are masked. A 4-bit priority
@@ -325,9 +332,11 @@ once in 16 cycles.
 Writes
 ------
 
-A pixel beat writes two banks at one address. The ingest registers the mask
-of the two banks one cycle ahead of the write, and the allocator grants none
-of them in that cycle, so an image write never meets a lane read at a bank.
+A pixel beat writes two banks at one address. The ingest passes the first
+bank of each beat to the allocator two cycles ahead of the write, and the
+allocator registers the mask of the two banks, rotated by the priority, one
+cycle ahead. It grants none of them in that cycle, so an image write never
+meets a lane read at a bank.
 
 Debug ports
 -----------
@@ -356,10 +365,12 @@ head of the lane. Words arrive in the order of their grants, so the lane
 fills one buffer with sixteen words and then the next.
 
 While a buffer fills the lane keeps each image's minimum and maximum. The
-measurement ends 9 cycles after the last word. A buffer is then busy for 16
-fetch cycles, 6 of latency, 9 of measurement and one of release, 32 in all,
-so two buffers still sustain one site every 16 cycles as long as a freed
-buffer is claimed in the cycle of the other buffer's last grant.
+tolerance verdict is ready 9 cycles after the last word and frees or holds
+the buffer. CD and bias reach the lane's result register one cycle later. A
+buffer is then busy for 16 fetch cycles, 6 of latency, 9 of measurement and
+one of release, 32 in all, so two buffers still sustain one site every 16
+cycles as long as a freed buffer is claimed in the cycle of the other
+buffer's last grant.
 
 The first plan gave the measurement 8 cycles. After placement its captured
 edge division and its tolerance test missed the slow corner by up to 300 ps,
@@ -369,6 +380,11 @@ claimed again in the cycle its measurement ends, so the turnaround stays at
 LANES/16, against 97.46% with 8 stages). The cycle model, which claims a
 buffer one cycle after its release, puts the cost at 3 points (94.7%
 against 97.6% at 6 lanes with full ingest).
+
+After the next placement the carry resolution of CD and bias still missed
+by up to 390 ps, so they take a tenth stage. It lies outside the buffer
+turnaround, and the tolerance bounds are computed once per buffer at the
+site's start, so the turnaround stays at 32 cycles.
 
 The lane writes the result to the collector with the site's tag. A measured
 site within tolerance frees its buffer at once. An out-of-tolerance site
@@ -381,10 +397,13 @@ Collector
 
 The reorder buffer has 32 entries, indexed by the 5-bit tag, which covers
 three sites in flight per lane. The dispatcher issues tags in order and
-never more than 32 unretired. The collector retires the oldest result when
-it has arrived, the result output register is free or being read
-(``res_valid`` low or ``res_ready`` high), and for a measured site the
-statistics unit can take it.
+never more than 32 unretired. The collector registers each hand-over with a
+decoded write enable before the site table takes it. The oldest result that
+has arrived is read into a retire register. It retires from there when the
+skid entry of the two-entry result buffer is empty and, for a measured site,
+the statistics unit can take it. A retired result loads the result output
+register when that register is free or being read (``res_valid`` low or
+``res_ready`` high), and otherwise waits in the skid entry.
 
 At the retirement of an out-of-tolerance site the collector reads the
 profile count. Below 64 it sets ``profile_stored`` in the result, copies the
@@ -392,11 +411,15 @@ lane's buffer over a 64-bit bus in 8 cycles (captured samples 0 to 31 as
 words 0 to 3, then the reference as words 4 to 7, 8 samples a word, low
 sample in the low byte) into the staging register, commits the entry at the
 count and releases the buffer. At 64 it releases the buffer without a copy.
-No result retires while a copy is in progress.
+No result retires while a copy is in progress. Each lane has its own buffer
+and word select, and the words are registered in the collector before the
+select over lanes, so the commit comes 11 cycles after the retirement.
 
-``res_ready`` is the one input without a port register. It drives the load
-enable of the result output register directly, so that a result is neither
-lost nor repeated.
+``res_ready`` is the one input without a port register. It drives only the
+load enables of the result output register and of the skid entry, so that a
+result is neither lost nor repeated. With a port register the output
+register would learn of a transfer a cycle late and could not send one
+result in every cycle.
 
 Statistics
 ==========
@@ -474,11 +497,13 @@ ring            ``ring_clk``                 ``ring_rst_n``, asynchronous, activ
 
 Each reset input has its own synchronizer, with asynchronous assertion and
 synchronous release, bypassed by ``test_mode``. The synchronizer's output
-passes through two ordinary flops on the same clock, and only their output
-resets the domain's logic, synchronously. Assertion is therefore timed like
-release, and no register sees a reset edge that static timing does not
-cover. All other flops use synchronous reset, because the kit's scan flop
-has no asynchronous reset.
+passes through two ordinary flops on the same clock. In the core domain a
+third register, one copy for each unit, each bank and each lane, follows
+them and is placed near its flops, so no single reset net spans the die.
+Only these outputs reset the domain's logic, synchronously. Assertion is
+therefore timed like release, and no register sees a reset edge that static
+timing does not cover. All other flops use synchronous reset, because the
+kit's scan flop has no asynchronous reset.
 
 A core reset alone clears all core state and the configuration registers,
 drops any tile in progress, and holds ``pix_ready``, ``site_ready`` and
@@ -517,7 +542,7 @@ Sizing
 
 The plan estimated 50,000 cells with ``LANES`` = 8, and allowed 6 to 8
 lanes after the first synthesis. The first synthesis came out far larger
-(run record ``runs/sizing.rst``):
+(run record *Sizing run: setting LANES*):
 
 ==========================  ===========  ===========
 unit                        cells        share at 6
@@ -538,6 +563,37 @@ measurement pipeline. The collector was then narrowed (its reorder buffer
 keeps only CD, bias and flags), which brought the project's synthesis to
 133,996 cells.
 
+RTL freeze and outline
+======================
+
+The RTL is frozen at commit 8071f69 (``LANES`` = 6). Later changes need a
+reason from a report, a review finding or a failing test, and are listed
+here with it.
+
+The outline follows from the frozen RTL's synthesis at the slow corner,
+mapped for 700 ps with LVT cells (the flow's synthesis report):
+
+==================================  ==============
+quantity                            value
+==================================  ==============
+standard cells                      151,379
+cell area                           19,302.1 um2
+macro area (24 SRAMs)               19,966.0 um2
+total                               39,268.1 um2
+core area at 56%                    70,121.6 um2
+core at aspect 1.25                 296.06 x 236.85 um
+core on the grid                    296.352 x 237.06 um
+start utilization on the grid       55.9%
+die (core and 2.16 um margin)       300.672 x 241.38 um
+==================================  ==============
+
+The core is rounded up to the placement grid (0.432 um across, 8 rows of
+0.27 um up), which moves the utilization by less than a tenth of a point.
+An aspect of 1.25 lies inside the allowed 1:1 to 1.3:1 and keeps the bank
+ring of the first floorplan, which had the same aspect. The floorplan check
+fails when the synthesized cells and macros fill less than 55.5% or more
+than 56.5% of the core.
+
 Timing budget
 =============
 
@@ -553,9 +609,13 @@ G           priority rotate, 16 diagonal steps, grant register       700 ps
 A           origin mux, wire to the bank, address adder, SRAM setup  450 ps
 M           SRAM clock to output, return register                    300 ps
 W           up to 150 um of buffered wire to the centre              260 ps
-stats loop  registered read, 48-bit add and min/max                  one cycle
+stats loop  registered read, 32-bit add and min/max                  one cycle
 ==========  =======================================================  =========
 
 Stage W is the risk: the farthest bank's 64 wires and about a thousand other
 return wires converge on the crossbar at once, and the fixed latency means
 distance cannot be pipelined away.
+
+In the statistics update the carry into the top 16 bits of the sum of
+squares is added as the word leaves the update register, so the loop holds a
+32-bit add.
