@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=overflow",
       "+test=clear",
-      "+test=ring_core_reset"
+      "+test=ring_core_reset",
+      "+test=profiles"
     ]
   },
   "spec": "doc/spec.rst",

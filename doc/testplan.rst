@@ -100,6 +100,11 @@ run                  drives                                      checks         
                      core reset released once while a request    writes to the slice unchanged with done clear, a
                      is pending and once in the middle of the    read in the frame shifted across the release
                      next frame                                  answered, registers at their reset values
+``profiles``         maps cleared, THRESH and SCALE from         results, every word of the used map entries and     Statistics, Profile
+                     ``meta.hex``, then ``profiles`` at full     of two unused ones against ``map.hex``, every       store, S4
+                     rate on both streams, ``res_ready`` high    word of both images of every stored profile entry
+                                                                 against ``prof.hex``, STATUS tile and profile
+                                                                 counts
 ===================  ==========================================  ==================================================  ======================
 
 A map read of word 0 takes a read slot of the statistics unit, so in
@@ -183,4 +188,7 @@ The reorder buffer records, for each entry, the lane and profile buffer of
 the result. A fault in one entry for one lane shows only when an
 out-of-tolerance result of that lane and buffer sits in that entry. The
 ``overflow`` case puts every tag on at least one out-of-tolerance site, but
-which lane and buffer take it is up to the dispatcher.
+which lane and buffer take it is up to the dispatcher. The ``profiles`` case
+therefore puts all of its out-of-tolerance sites on tags 7, 17 and 27, and
+with the fixed timing of its run each of these tags meets nearly every pair
+of lane and buffer.

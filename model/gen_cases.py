@@ -34,6 +34,12 @@ TOLERANCE_PIXELS = 2
 MISS_PIXELS = 6
 TAGS = 32
 
+# In the profiles case a few sequence tags carry all window errors and
+# out-of-tolerance sites, so that each of those reorder buffer entries meets
+# them from many lanes and from both profile buffers of a lane.
+ERROR_TAGS = (3,)
+HELD_TAGS = (7, 17, 27)
+
 # Bar widths and gaps in 1/16 pixel. A gap of at least 2 pixels keeps the
 # blur of two neighbours apart, so every gap has a dark pixel.
 BAR_WIDTH = (3 * SUBPIXEL, 28 * SUBPIXEL)
@@ -50,6 +56,14 @@ NOTCH_WIDTH = (2 * SUBPIXEL - SUBPIXEL // 4, 2 * SUBPIXEL + SUBPIXEL // 4)
 NOTCH_DEPTH = (2 * SUBPIXEL, 2 * SUBPIXEL + SUBPIXEL // 4)
 NOTCH_BAR = 10 * SUBPIXEL
 SLIP = 2 * SUBPIXEL
+
+# A captured bar of the profiles case is either displaced by 6 pixels, beyond
+# the reach of the captured search, or has both edges moved in or out by 1.5
+# to 2 pixels. With SCALE 0x4000 most of the latter give biases beyond 10000
+# result units either way.
+DISPLACEMENT = 6 * SUBPIXEL
+RESIZE = (3 * SUBPIXEL // 2, 2 * SUBPIXEL)
+RESIZE_BAR = 8 * SUBPIXEL
 
 
 # Line images
@@ -138,12 +152,29 @@ class Bars:
         return rng.randint(-EDGE_SHIFT, EDGE_SHIFT)
 
 
+class ResizedBars(Bars):
+    """Bars whose captured copies are displaced, narrowed or widened."""
+
+    def copy(self, rng, bar):
+        left, right = bar
+        kind = rng.randrange(3)
+        if kind == 0:
+            shift = rng.choice((-DISPLACEMENT, DISPLACEMENT))
+            self.captured.append((left + shift, right + shift))
+            return
+        step = rng.randint(*RESIZE)
+        if kind == 1 and right - left >= RESIZE_BAR:
+            step = -step
+        self.captured.append((left - step + self.jitter(rng), right + step + self.jitter(rng)))
+        self.measurable.append(bar)
+
+
 class LineTile:
     """A reference tile of vertical and horizontal bars and its captured image."""
 
-    def __init__(self, rng):
-        self.vertical = Bars(rng, VERTICAL_COLUMNS)
-        self.horizontal = Bars(rng, cdm.TILE_ROWS)
+    def __init__(self, rng, bars=Bars):
+        self.vertical = bars(rng, VERTICAL_COLUMNS)
+        self.horizontal = bars(rng, cdm.TILE_ROWS)
         self.reference = self.render(self.vertical.reference, self.horizontal.reference, (), (),
                                      REFERENCE_DARK, REFERENCE_BRIGHT, None)
         self.captured = self.render(self.vertical.captured, self.horizontal.captured,
@@ -281,6 +312,14 @@ def same_direction(directions, centre, low, high, direction):
             if directions[i] == direction]
 
 
+def survey_site(rng, orient, origin):
+    """A site at a window origin, on a random row or column of the bars."""
+    if orient == 0:
+        return cdm.Site(origin, rng.randrange(VERTICAL_ROWS // 2), 0, 0, 0, 0)
+    column = rng.randrange(HORIZONTAL_COLUMNS[0] // 2, HORIZONTAL_COLUMNS[1] // 2)
+    return cdm.Site(column, origin, 1, 0, 0, 0)
+
+
 def survey(rng, beats, fraction, scale):
     """Windows of a tile where all four edges are found, a few rows or columns for each origin,
     marked where the reference has several crossings on one side and where the captured
@@ -291,11 +330,7 @@ def survey(rng, beats, fraction, scale):
     for orient in range(2):
         for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
             for _ in range(SURVEY_DRAWS):
-                if orient == 0:
-                    site = cdm.Site(origin, rng.randrange(VERTICAL_ROWS // 2), 0, 0, 0, 0)
-                else:
-                    column = rng.randrange(HORIZONTAL_COLUMNS[0] // 2, HORIZONTAL_COLUMNS[1] // 2)
-                    site = cdm.Site(column, origin, 1, 0, 0, 0)
+                site = survey_site(rng, orient, origin)
                 words = banks.site_words(0, site)
                 captured, reference = cdm.build_profiles(words, orient)
                 captured_directions = cdm.crossings(captured, cdm.threshold(captured, fraction))
@@ -313,6 +348,27 @@ def survey(rng, beats, fraction, scale):
                 cd = cdm.measure_site(words, site, fraction, scale).cd
                 windows.append(Window(site, left, right, cd, several, max(choices) > 1))
     return windows
+
+
+def resized_windows(rng, beats, fraction, scale):
+    """Windows of a tile where the reference has both edges, as (site, reference left edge,
+    measurement), split into measured windows and those where the captured search fails."""
+    banks = cdm.BankImage()
+    banks.write_tile(0, beats)
+    measured, missed = [], []
+    for orient in range(2):
+        for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
+            for _ in range(SURVEY_DRAWS):
+                site = survey_site(rng, orient, origin)
+                words = banks.site_words(0, site)
+                _, reference = cdm.build_profiles(words, orient)
+                level = cdm.threshold(reference, fraction)
+                left, right = cdm.reference_edges(cdm.crossings(reference, level))
+                if left is None or right is None:
+                    continue
+                measurement = cdm.measure_site(words, site, fraction, scale)
+                (missed if measurement.no_edge else measured).append((site, left, measurement))
+    return measured, missed
 
 
 def sweep_sites(rng, windows, fields, scale, repeats):
@@ -406,6 +462,43 @@ class Case:
         self.swept.update(window.right for window in chosen)
         self.add(pixel_stream(beats), site_stream(sites))
 
+    def add_resized(self, count, fields):
+        """A tile of resized and displaced bars. Window errors and out-of-tolerance sites
+        take the list positions of their sequence tags, and every other position holds
+        either a displaced site or a site within tolerance. The displaced sites are
+        spread evenly over the reference left edges that the tile offers."""
+        tile = LineTile(self.rng, ResizedBars)
+        beats = tile.beats()
+        measured, missed = resized_windows(self.rng, beats, self.fraction, self.scale)
+        displaced = {}
+        for site, left, _ in missed:
+            displaced.setdefault(left, []).append(site)
+        lefts = sorted(displaced)
+
+        # At this scale the widest tolerance, 4095, is a quarter pixel.
+        tolerance = min(0xFFF, result_units(TOLERANCE_PIXELS * SUBPIXEL, self.scale))
+        miss = result_units(MISS_PIXELS * SUBPIXEL, self.scale)
+
+        sites = []
+        for place in range(count):
+            field = self.rng.choice(fields)
+            tag = place % TAGS
+            if tag in ERROR_TAGS:
+                sites.append(outside_site(self.rng, field))
+            elif tag not in HELD_TAGS and lefts and self.rng.randrange(2):
+                site = self.rng.choice(displaced[lefts[place % len(lefts)]])
+                sites.append(replace(site, field=field, nominal=self.rng.randrange(0x10000),
+                                     tolerance=tolerance))
+            else:
+                site, _, measurement = self.rng.choice(measured)
+                if tag in HELD_TAGS:
+                    offset = tolerance + miss if measurement.cd < 0x8000 else -tolerance - miss
+                else:
+                    offset = self.rng.randint(-tolerance, tolerance)
+                nominal = min(0xFFFF, max(0, measurement.cd + offset))
+                sites.append(replace(site, field=field, nominal=nominal, tolerance=tolerance))
+        self.add(pixel_stream(beats), site_stream(sites))
+
 
 def workload_case(name, seed, tiles):
     case = Case(name, seed)
@@ -477,6 +570,15 @@ def small_case():
     return case
 
 
+def profiles_case():
+    case = Case("profiles", 7, scale=0x4000)
+    fields = case.rng.sample(range(cdm.MAP_FIELDS), 3)
+    for _ in range(2):
+        case.add_resized(cdm.MAX_SITES, fields)
+    case.expected_misses = 96
+    return case
+
+
 def all_cases():
     return [
         workload_case("workload", 1, 8),
@@ -485,6 +587,7 @@ def all_cases():
         overflow_case(),
         errors_case(),
         small_case(),
+        profiles_case(),
     ]
 
 

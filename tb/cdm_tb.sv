@@ -630,6 +630,60 @@ module cdm_tb;
                 status);
   endtask
 
+  // every word of the used map entries and of two that must stay clear
+  task automatic check_map_entries();
+    logic [127:0] entry;
+    int           entries [0:511];
+    int           used;
+    int           spare;
+
+    used = 0;
+    spare = 0;
+    for (int e = 0; e < 512; e++) begin
+      if (map_mem[e] != '0) begin
+        entries[used] = e;
+        used++;
+      end else if (spare < 2 && (e == 0 || e >= 256)) begin
+        entries[used] = e;
+        used++;
+        spare++;
+      end
+    end
+    for (int first = 0; first < used; first += OP_DEPTH / 4) begin
+      int last;
+      last = first + OP_DEPTH / 4 < used ? first + OP_DEPTH / 4 : used;
+      for (int i = first; i < last; i++)
+        for (int w = 0; w < 4; w++) op_read(12'h800 | 12'(entries[i] << 2) | 12'(w));
+      ring_run_ops();
+      for (int i = first; i < last; i++) begin
+        for (int w = 0; w < 4; w++) entry[32*w +: 32] = op_value[4 * (i - first) + w];
+        if (entry !== map_mem[entries[i]])
+          fail($sformatf("map entry orientation %0d field %0d expected %032h got %032h",
+                         entries[i] / 256, entries[i] % 256, map_mem[entries[i]], entry));
+      end
+    end
+    $display("map entries checked: %0d", used);
+  endtask
+
+  // every word of both images of the stored profile entries
+  task automatic check_profile_entries(int stored);
+    logic [255:0] value;
+    int           last;
+    for (int first = 0; first < 2 * stored; first += OP_DEPTH / 8) begin
+      last = first + OP_DEPTH / 8 < 2 * stored ? first + OP_DEPTH / 8 : 2 * stored;
+      for (int i = first; i < last; i++)
+        for (int w = 0; w < 8; w++) op_read(12'h400 | 12'((i / stored) << 9) | 12'((i % stored) << 3) | 12'(w));
+      ring_run_ops();
+      for (int i = first; i < last; i++) begin
+        for (int w = 0; w < 8; w++) value[32*w +: 32] = op_value[8 * (i - first) + w];
+        if (value !== prof_mem[64 * (i / stored) + i % stored])
+          fail($sformatf("profile image %0d entry %0d expected %064h got %064h", i / stored, i % stored,
+                         prof_mem[64 * (i / stored) + i % stored], value));
+      end
+    end
+    $display("profile entries checked: %0d of each image", stored);
+  endtask
+
   // map arithmetic
   function automatic bit measured(logic [63:0] result);
     return !result[59] && !result[60];
@@ -735,11 +789,7 @@ module cdm_tb;
 
   // runs
   task automatic run_workload();
-    logic [127:0] entry;
-    int           entries [0:511];
-    int           used;
-    int           spare;
-    real          rate;
+    real rate;
 
     read_lanes();
     clear_maps();
@@ -755,34 +805,7 @@ module cdm_tb;
     $display("FIGURE site_rate_pct %0.2f", 100.0 * rate * 16.0 / real'(lanes));
 
     check_status(int'(meta_mem[5]), int'(meta_mem[7]), 0, 0);
-
-    // used map entries and two that must stay clear
-    used = 0;
-    spare = 0;
-    for (int e = 0; e < 512; e++) begin
-      if (map_mem[e] != '0) begin
-        entries[used] = e;
-        used++;
-      end else if (spare < 2 && (e == 0 || e >= 256)) begin
-        entries[used] = e;
-        used++;
-        spare++;
-      end
-    end
-    for (int first = 0; first < used; first += OP_DEPTH / 4) begin
-      int last;
-      last = first + OP_DEPTH / 4 < used ? first + OP_DEPTH / 4 : used;
-      for (int i = first; i < last; i++)
-        for (int w = 0; w < 4; w++) op_read(12'h800 | 12'(entries[i] << 2) | 12'(w));
-      ring_run_ops();
-      for (int i = first; i < last; i++) begin
-        for (int w = 0; w < 4; w++) entry[32*w +: 32] = op_value[4 * (i - first) + w];
-        if (entry !== map_mem[entries[i]])
-          fail($sformatf("map entry orientation %0d field %0d expected %032h got %032h",
-                         entries[i] / 256, entries[i] % 256, map_mem[entries[i]], entry));
-      end
-    end
-    $display("map entries checked: %0d", used);
+    check_map_entries();
   endtask
 
   task automatic run_conflict_free();
@@ -1316,6 +1339,22 @@ module cdm_tb;
                      clear_low, clear_high));
   endtask
 
+  task automatic run_profiles();
+    load_case("profiles");
+    clear_maps();
+    op_write(ADDR_THRESH, meta_mem[3]);
+    op_write(ADDR_SCALE, meta_mem[4]);
+    ring_run_ops();
+
+    trace_on = 1'b1;
+    stream_to(pix_total, site_total);
+    wait_all_results(20000);
+    trace_check_idle();
+    check_status(int'(meta_mem[5]), int'(meta_mem[7]), 0, 0);
+    check_map_entries();
+    check_profile_entries(int'(meta_mem[7]));
+  endtask
+
   task automatic run_ring_core_reset();
     logic [47:0] answer;
 
@@ -1406,6 +1445,7 @@ module cdm_tb;
       "overflow":        limit_us = 200.0;
       "clear":           limit_us = 200.0;
       "ring_core_reset": limit_us = 80.0;
+      "profiles":        limit_us = 1200.0;
       default: begin
         limit_us = 1.0;
         fail($sformatf("unknown test %s", test_name));
@@ -1436,6 +1476,7 @@ module cdm_tb;
       "overflow":        run_overflow();
       "clear":           run_clear();
       "ring_core_reset": run_ring_core_reset();
+      "profiles":        run_profiles();
       default: ;
     endcase
     $display("run %s: %0d results, %0d ring frames, cycle %0d", test_name, res_count, ring_frames, cycle);
