@@ -22,8 +22,10 @@ inputs and ``test_mode`` are held at 0.
 A reset pin reaches the logic through the two synchronizer flops and the
 two reset flops of its domain, so we take a domain to be out of reset from
 the fifth rising edge after the pin rises. The ring host starts its first
-frame after a ring reset on that edge. For the same reason the port checks
-during a core reset begin on the fifth edge after ``rst_n`` falls.
+frame after a ring reset on that edge. In the core domain each unit's reset
+copy adds a flop, so the output flops take a core reset on the fourth edge
+after ``rst_n`` falls, and the port checks during a core reset begin on the
+fifth.
 
 Checks in every run
 ===================
