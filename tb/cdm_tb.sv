@@ -630,9 +630,22 @@ module cdm_tb;
                 status);
   endtask
 
+  // all four words of each listed map entry, a ring frame of reads at a time
+  task automatic read_map_entries(ref int entries [0:511], input int used, ref logic [127:0] values [0:511]);
+    for (int first = 0; first < used; first += OP_DEPTH / 4) begin
+      int last;
+      last = first + OP_DEPTH / 4 < used ? first + OP_DEPTH / 4 : used;
+      for (int i = first; i < last; i++)
+        for (int w = 0; w < 4; w++) op_read(12'h800 | 12'(entries[i] << 2) | 12'(w));
+      ring_run_ops();
+      for (int i = first; i < last; i++)
+        for (int w = 0; w < 4; w++) values[i][32*w +: 32] = op_value[4 * (i - first) + w];
+    end
+  endtask
+
   // every word of the used map entries and of two that must stay clear
   task automatic check_map_entries();
-    logic [127:0] entry;
+    logic [127:0] values [0:511];
     int           entries [0:511];
     int           used;
     int           spare;
@@ -649,19 +662,11 @@ module cdm_tb;
         spare++;
       end
     end
-    for (int first = 0; first < used; first += OP_DEPTH / 4) begin
-      int last;
-      last = first + OP_DEPTH / 4 < used ? first + OP_DEPTH / 4 : used;
-      for (int i = first; i < last; i++)
-        for (int w = 0; w < 4; w++) op_read(12'h800 | 12'(entries[i] << 2) | 12'(w));
-      ring_run_ops();
-      for (int i = first; i < last; i++) begin
-        for (int w = 0; w < 4; w++) entry[32*w +: 32] = op_value[4 * (i - first) + w];
-        if (entry !== map_mem[entries[i]])
-          fail($sformatf("map entry orientation %0d field %0d expected %032h got %032h",
-                         entries[i] / 256, entries[i] % 256, map_mem[entries[i]], entry));
-      end
-    end
+    read_map_entries(entries, used, values);
+    for (int i = 0; i < used; i++)
+      if (values[i] !== map_mem[entries[i]])
+        fail($sformatf("map entry orientation %0d field %0d expected %032h got %032h",
+                       entries[i] / 256, entries[i] % 256, map_mem[entries[i]], values[i]));
     $display("map entries checked: %0d", used);
   endtask
 
@@ -1235,10 +1240,9 @@ module cdm_tb;
   task automatic run_clear();
     logic [47:0]  answer;
     logic [31:0]  status;
-    logic [127:0] entry;
-    logic [127:0] entries_read [0:63];
+    logic [127:0] entries_read [0:511];
     logic [255:0] profiles_read [0:3];
-    int           entries [0:63];
+    int           entries [0:511];
     int           slot_of [0:511];
     int           used;
     int           clear_low;
@@ -1283,17 +1287,7 @@ module cdm_tb;
 
     ring_read(ADDR_STATUS, status);
     stored = int'(status[14:8]);
-    for (int first = 0; first < used; first += OP_DEPTH / 4) begin
-      int last;
-      last = first + OP_DEPTH / 4 < used ? first + OP_DEPTH / 4 : used;
-      for (int i = first; i < last; i++)
-        for (int w = 0; w < 4; w++) op_read(12'h800 | 12'(entries[i] << 2) | 12'(w));
-      ring_run_ops();
-      for (int i = first; i < last; i++) begin
-        for (int w = 0; w < 4; w++) entry[32*w +: 32] = op_value[4 * (i - first) + w];
-        entries_read[i] = entry;
-      end
-    end
+    read_map_entries(entries, used, entries_read);
     for (int i = 0; i < 4; i++) read_profile_entry(i / 2, i % 2, profiles_read[i]);
 
     // Find the retirement boundaries that explain every observation.
