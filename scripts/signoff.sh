@@ -23,7 +23,8 @@ step() {
   fi
 }
 
-step signoff signoff run signoff/cdm.toml -j "${SIGNOFF_JOBS:-4}"
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with this run's figures.
+step signoff signoff run signoff/cdm.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_RECORD:+--record}
 tail -1 "$logs/signoff.log"
 step scan_shift scripts/scan_shift_check.sh "$build/6_final.v"
 step four_state scripts/four_state_check.sh
