@@ -320,54 +320,53 @@ def survey_site(rng, orient, origin):
     return cdm.Site(column, origin, 1, 0, 0, 0)
 
 
-def survey(rng, beats, fraction, scale):
-    """Windows of a tile where all four edges are found, a few rows or columns for each origin,
-    marked where the reference has several crossings on one side and where the captured
-    search has a choice of crossings."""
+def survey_sites(rng, beats):
+    """A few sites of a tile for each window origin, with the words they read."""
     banks = cdm.BankImage()
     banks.write_tile(0, beats)
-    windows = []
     for orient in range(2):
         for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
             for _ in range(SURVEY_DRAWS):
                 site = survey_site(rng, orient, origin)
-                words = banks.site_words(0, site)
-                captured, reference = cdm.build_profiles(words, orient)
-                captured_directions = cdm.crossings(captured, cdm.threshold(captured, fraction))
-                reference_directions = cdm.crossings(reference, cdm.threshold(reference, fraction))
-                edges = cdm.find_edges(captured_directions, reference_directions)
-                if edges is None:
-                    continue
-                left, right = edges[1]
-                choices = (len(same_direction(captured_directions, left, 0, LEFT_SEGMENTS - 1,
-                                              reference_directions[left])),
-                           len(same_direction(captured_directions, right, LEFT_SEGMENTS, cdm.SEGMENTS - 1,
-                                              reference_directions[right])))
-                several = (sum(map(bool, reference_directions[:LEFT_SEGMENTS])) > 1
-                           or sum(map(bool, reference_directions[LEFT_SEGMENTS:])) > 1)
-                cd = cdm.measure_site(words, site, fraction, scale).cd
-                windows.append(Window(site, left, right, cd, several, max(choices) > 1))
+                yield site, banks.site_words(0, site)
+
+
+def survey(rng, beats, fraction, scale):
+    """Windows of a tile where all four edges are found, a few rows or columns for each origin,
+    marked where the reference has several crossings on one side and where the captured
+    search has a choice of crossings."""
+    windows = []
+    for site, words in survey_sites(rng, beats):
+        captured, reference = cdm.build_profiles(words, site.orient)
+        captured_directions = cdm.crossings(captured, cdm.threshold(captured, fraction))
+        reference_directions = cdm.crossings(reference, cdm.threshold(reference, fraction))
+        edges = cdm.find_edges(captured_directions, reference_directions)
+        if edges is None:
+            continue
+        left, right = edges[1]
+        choices = (len(same_direction(captured_directions, left, 0, LEFT_SEGMENTS - 1,
+                                      reference_directions[left])),
+                   len(same_direction(captured_directions, right, LEFT_SEGMENTS, cdm.SEGMENTS - 1,
+                                      reference_directions[right])))
+        several = (sum(map(bool, reference_directions[:LEFT_SEGMENTS])) > 1
+                   or sum(map(bool, reference_directions[LEFT_SEGMENTS:])) > 1)
+        cd = cdm.measure_site(words, site, fraction, scale).cd
+        windows.append(Window(site, left, right, cd, several, max(choices) > 1))
     return windows
 
 
 def resized_windows(rng, beats, fraction, scale):
     """Windows of a tile where the reference has both edges, as (site, reference left edge,
     measurement), split into measured windows and those where the captured search fails."""
-    banks = cdm.BankImage()
-    banks.write_tile(0, beats)
     measured, missed = [], []
-    for orient in range(2):
-        for origin in range(cdm.BLOCK_ROWS - cdm.WINDOW_WORDS + 1):
-            for _ in range(SURVEY_DRAWS):
-                site = survey_site(rng, orient, origin)
-                words = banks.site_words(0, site)
-                _, reference = cdm.build_profiles(words, orient)
-                level = cdm.threshold(reference, fraction)
-                left, right = cdm.reference_edges(cdm.crossings(reference, level))
-                if left is None or right is None:
-                    continue
-                measurement = cdm.measure_site(words, site, fraction, scale)
-                (missed if measurement.no_edge else measured).append((site, left, measurement))
+    for site, words in survey_sites(rng, beats):
+        _, reference = cdm.build_profiles(words, site.orient)
+        level = cdm.threshold(reference, fraction)
+        left, right = cdm.reference_edges(cdm.crossings(reference, level))
+        if left is None or right is None:
+            continue
+        measurement = cdm.measure_site(words, site, fraction, scale)
+        (missed if measurement.no_edge else measured).append((site, left, measurement))
     return measured, missed
 
 
