@@ -98,12 +98,15 @@ $(LOGS)/check_global.ok: scripts/check_floorplan.tcl $(SETTINGS) $(BUILD)/4_1_gl
 	  || (tail -30 $(LOGS)/check_global.log; exit 1)
 	touch $@
 
-# Layout picture of a placed run, for its record under runs/
-picture: $(BUILD)/5_scan.odb flow/picture.tcl flow/picture.py
+# Layout picture of a run, for its record under runs/: the scan database by
+# default, or the final one with PICTURE_STAGE=6_final PICTURE_NAME=routed.
+PICTURE_STAGE ?= 5_scan
+PICTURE_NAME ?= placed
+picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
 	test -n "$(RUN)" || (echo "name the run: make picture RUN=name"; exit 1)
 	mkdir -p runs/$(RUN)
-	PICTURE_ODB=$(BUILD)/5_scan.odb PICTURE_OUTLINES=$(BUILD)/5_scan.outlines $(RUN_OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	klayout -zz -r flow/picture.py -rd outlines=$(BUILD)/5_scan.outlines -rd image=runs/$(RUN)/placed.png
+	PICTURE_ODB=$(BUILD)/$(PICTURE_STAGE).odb PICTURE_OUTLINES=$(BUILD)/$(PICTURE_STAGE).outlines $(RUN_OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd outlines=$(BUILD)/$(PICTURE_STAGE).outlines -rd image=runs/$(RUN)/$(PICTURE_NAME).png
 
 test: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb
 	tests/test_check_floorplan.sh

@@ -72,11 +72,11 @@ feed.
 Alignment
 ---------
 
-The lower-left bump site of the block lies at (7.76, 8.91) um from the die's
+The lower-left bump site of the block lies at (7.76, 12.69) um from the die's
 lower-left corner and carries VDD. Across the straps it is the midpoint of
 the first VSS and VDD pair, and along them the bump rows are centred on the
 core. The top level therefore places each copy with its origin 7.76 um left
-of and 8.91 um below a VDD bump, and the copies whole multiples of 43.2 um
+of and 12.69 um below a VDD bump, and the copies whole multiples of 43.2 um
 apart. Both numbers follow the outline, so they are read again from the
 database whenever it changes, and the generator below prints them.
 
@@ -93,11 +93,10 @@ their own.
 Bumps on one block
 ------------------
 
-At the present die of 290.52 x 233.82 um the grid has 7 columns and 6 rows,
-so 42 bumps land on a copy, 21 VDD and 21 VSS, and 336 on the eight copies.
-The outline of about 296 x 237 um that the block will grow to keeps the same
-7 x 6 array. The package, the bumps themselves and the top-level grid above
-M9 are outside the block's check.
+At the die of 300.672 x 241.38 um the grid has 7 columns and 6 rows, so 42
+bumps land on a copy, 21 VDD and 21 VSS, and 336 on the eight copies. The
+package, the bumps themselves and the top-level grid above M9 are outside
+the block's check.
 
 Static drop
 ===========
