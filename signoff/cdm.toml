@@ -71,3 +71,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in shift mode the resets are held inactive and test_mode bypasses the synchronizers, so the pins reach the domains through the bypass mux"
+
+# reserved bits of the result word
+[[allow]]
+what = "constant_output"
+names = ["res_data[62]", "res_data[63]"]
+reason = "bits 63:62 of the result word are reserved and always 0 (specification, section Formats, Result word)"
