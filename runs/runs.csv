@@ -7,3 +7,10 @@ lanes6_ring,scan,-403.1,-349076,12.8,,0,41149,156143,0.63,scan_en tree by locati
 lanes6_rework,place,-380.9,-350727,6.5,0.100,0,38509,147158,0.59,RTL after the reorder buffer and division rework
 lanes6_rework,scan,-399.2,-427816,12.5,,0,39980,148030,0.61,scan_en tree by location
 lanes6_rework,global route,-448.7,-484233,,0,,39980,148030,0.61,congestion estimate on the scan database
+frozen,place,-2.8,-3,6.4,,0,39503,147992,0.56,frozen RTL; no crossbar region; repair after global placement
+frozen,scan,-74.3,-3363,12.4,,0,41171,148919,0.59,16 chains stitched by location
+frozen,clock tree,-1.1,-1,-24.6,,0,42553,163663,0.61,9602 hold buffers; hold left on scan hops between branches
+frozen,global route,-64.6,-4394,-28.2,0,,42553,163663,0.61,first route; about 70 scan enable pins over the slew limit
+frozen,global route,-1.8,-2,14.6,0,,42647,164818,0.61,repair on the global routes
+frozen,detailed route,,,,0,0,,164818,0.61,no router violation after 5 iterations; peak memory 47.7 GB
+frozen,sign-off,0.2,,-0.1,0,0,22340,164818,0.61,whole run both modes: fails ir (9.5%), hold 0.12 ps, 5 slew pins, 42 clock slew pins

@@ -9,37 +9,41 @@ and the profiles of out-of-tolerance sites. It is a flat ASAP7 block on a
 1.125 GHz core clock with a 100 MHz configuration ring, and the chip places
 eight copies of it.
 
-![placed layout](runs/lanes6_rework/placed.png)
+![routed layout](runs/frozen/routed.png)
 
-The picture is the placed and scan-stitched block of run `lanes6_rework`: the
-sixteen image banks form a ring with their pins turned inwards, the lanes
-(blue) fill the centre, and the site SRAMs (north), maps and profile store
-(east) sit beside their ports.
+The picture is the final database of run `frozen` (the frozen RTL), with
+each unit's flops in its own colour: the sixteen image banks form a ring
+with their pins turned inwards, the lanes (blue) fill the core, the
+crossbar (red) and the allocator (orange) sit in the middle of the ring
+with the banks' return registers (green) reaching out to it, and the site
+SRAMs (north), maps and profile store (east) sit beside their ports.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement and scan are in place. Clock tree, routing, GDS and the whole
-sign-off run are the next work. The design is larger than planned (about
-149,000 cells at `LANES` = 6, against an estimate of 50,000), and placed
-timing misses the slow corner by 399 ps. The worst paths of that run (lane
-measurement, debug ports) have since been given more pipeline stages in the
-RTL, which has not been placed yet. The block is flat, so timing across a
-hierarchy does not apply.
+The block is **not signed off**. The RTL is frozen at commit 8071f69 (see
+the specification, section RTL freeze and outline), and the flow takes it
+from synthesis to GDS with `make`. The open items and the misses of the
+last sign-off run stand in `signoff/pending` and below. The design is
+larger than planned (151,379 cells after synthesis, against an estimate of
+50,000). The block is flat, so flat timing across a hierarchy does not
+apply.
 
 | target (specification) | measured | run or check |
 |---|---|---|
-| site rate at least 80% of LANES/16 | 97.43% | `signoff --only bench`, run `workload` |
+| site rate at least 80% of LANES/16 | 97.33% | `signoff --only bench`, run `workload` |
 | bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `signoff --only bench`, run `latency` |
-| setup and hold at SS with 5% OCV, hold at FF | setup WNS -399 ps after placement and scan, hold +12.5 ps (ideal clocks, placement parasitics) | `runs/lanes6_rework.rst`, RTL before the ninth measurement stage, not routed |
-| SLVT at most 32% of cells | 11.0% after synthesis | `runs/lanes6_rework.rst` |
-| static IR drop within 3% per rail | not yet run | |
-| outline aspect ratio 1:1 to 1.3:1 | 1.25 (286.20 x 229.50 um core) | `doc/floorplan.rst` |
-| RTL coverage at least 90% lines and branches | 99.7% lines, 99.1% branches | `signoff --only coverage` |
-| mutants caught (85% of 30, 70% of 20 in control) | 90% and 90% | `signoff --only mutants` |
-| cells at most 1.5 x 100,000 after synthesis | 149,179 (122,156 without buffers and ties before the ninth stage) | `runs/sizing.rst`, `signoff --only size` |
+| setup and hold at SS with 5% OCV, hold at FF | setup +0.2 ps; hold -0.12 ps at one endpoint at SS (pending) | `runs/frozen.rst`, whole sign-off run |
+| SLVT at most 32% of cells | 0.9% after the route repair | `runs/frozen.rst`, final check of `make signoff` |
+| static IR drop within 3% per rail | 9.50% VDD, 8.86% VSS at 134.9 mW (pending) | `runs/frozen.rst`, check `ir` |
+| outline aspect ratio 1:1 to 1.3:1 | 1.25 (296.352 x 237.06 um core) | floorplan check |
+| start utilization 56% | 55.9% | floorplan check |
+| RTL coverage at least 90% lines and branches | 100% lines, 99.6% branches | whole sign-off run, also in CI |
+| mutants caught (85% of 30, 70% of 20 in control) | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| cells at most 1.5 x 100,000 after synthesis, buffers and ties aside | 151,379 in all, within the bar | whole sign-off run, check `size` |
 
-The bench, coverage and mutant figures come from commit 1cead69; the placement figures come from the run records named, which give their RTL.
+The bench, coverage and mutant figures come from the RTL of commit 8071f69
+with the testbench of the same landing; the layout figures come from run
+`frozen` (`runs/frozen.rst`).
 
 ## Layout of the repository
 
@@ -63,46 +67,76 @@ The bench, coverage and mutant figures come from commit 1cead69; the placement f
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout
 and Python 3 with pytest. The ASAP7 platform is read where it lies under
-`$FLOW_HOME/platforms/asap7`.
+`$FLOW_HOME/platforms/asap7`. The detailed route of the whole block needs
+about 47 GB of memory with 13 threads, so a machine of 48 GB needs swap
+space for it.
 
 ## Test command
 
     make ci
 
-This runs the model tests, `signoff run signoff/cdm.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check and its
-failing case, the flow through global placement (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), `signoff run --early` on the placed database, and
-the floorplan check with its failing cases. `.ci/run` installs pytest if it
-is missing and calls it.
+This runs the model tests and the feed point tests, `signoff run
+signoff/cdm.toml --only lock,design,bench,coverage,mutants`, the four-state
+reset check and its failing case, the flow through global placement
+(failing on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply), `signoff run --early` on the
+placed database, and the floorplan check with its failing cases. `.ci/run`
+installs pytest if it is missing and calls it.
 
-## Building
+## Building and sign-off
 
-    make synth floorplan pdn place scan
+    make synth floorplan pdn place scan cts groute droute finish
+    make signoff
 
 Each stage writes its checkpoint under `build/cdm/`. `build/` is not part of
-the repository.
+the repository. `make signoff` builds what is missing up to the GDS and then
+runs `signoff run signoff/cdm.toml` (every check, modes `func` and `shift`)
+and the project's own checks on the same build:
+
+| check | script | what it shows |
+|---|---|---|
+| scan shift | `scripts/scan_shift_check.sh` | every one of the 16 chains of the final netlist shifts a pattern end to end (Icarus, kit cell models) |
+| four-state | `scripts/four_state_check.sh` | no control output is unknown after reset (Icarus) |
+| floorplan | `scripts/check_floorplan.tcl` | start utilization, aspect, macros, pins and keep-outs of the floorplan |
+| final | `scripts/check_floorplan.tcl` | SLVT share at most 32% of cells, routing layers, supplies of the final database |
+
+The equal bank latency is the bench figure `bench_bank_latency_spread` of
+the `latency` run. `tests/test_scan_shift_check.sh` shows that the scan
+shift check fails on a copy with one cut chain. The supply feed points in
+`signoff/cdm_power.toml` come from `scripts/feed_points.py` on the final
+database, at the bump pitch that the integration notes derive.
 
 ## Open items
 
-- Clock tree, routing, antenna repair, fill, GDS and the full sign-off run in
-  both modes.
-- Setup at SS after placement: the allocator's stage G (-220 ps), the
-  result-ready path into the collector (-212 ps), the profile copy-out
-  (-174 ps), the statistics update (-158 ps) and stage A (-128 ps) are still
-  RTL paths that miss (`runs/lanes6_rework.rst`).
-- Area: 149,000 cells against the 50,000 of the plan, see `runs/sizing.rst`.
+The whole sign-off run of `make signoff` on run `frozen` ended with SIGNOFF
+FAIL: 25 checks passed, and four fail, each listed in `signoff/pending` with
+its figure. The project's own checks (scan shift, four-state, floorplan,
+final) passed.
+
+- Static IR drop: 9.50% on VDD and 8.86% on VSS against 3%, at 134.9 mW.
+  Cells next to a bump already see about 7%, so the top straps and their
+  feed points need rework in the power grid stage. This needs a new run from
+  the grid onwards.
+- Hold at SS: one scan hop into the collector misses by 0.12 ps.
+- Slew: 5 signal pins over 320 ps at SS (worst 349.5 ps), and 42 of 21,313
+  clock pins over the 60 ps clock slew limit at TT (worst 107.6 ps).
+- No ECO stage has been written yet, so the hold and slew misses above are
+  not repaired on the routed database.
+- Area: 151,379 cells after synthesis against the 50,000 of the plan (the
+  size check's ceiling of 150,000 counts cells without buffers and ties, and
+  passes).
+- The detailed route needs 47.7 GB at its peak, more than the machine's
+  memory, and ran with a swap file.
 - Make decides by file dates, so a new checkout rebuilds every stage even
   where the inputs' content did not change.
-- Mutants left alive by the testbench (caught 27 of 30 and 18 of 20, both
-  above the bars): a captured-edge search that reports an edge where the
-  captured image has none within 4 pixels of the reference edge (the cases
-  need sites whose captured line is missing), a clock inversion on the reference
-  profile SRAM (not visible in zero-delay simulation), a stuck buffer select
-  of one reorder-buffer entry of lane 1 (shows only when that entry holds a
-  stored profile of lane 1's second buffer), a site-table write enable stuck
-  at 1 (it rewrites the same entry with the same data), and the ingest's
-  tile-start test, which no port can show.
+- Mutants left alive by the testbench (caught 29 of 30 and 18 of 20): a clock
+  inversion on the reference profile SRAM (not visible in zero-delay
+  simulation), the collector's copy start stuck at 1 (it releases the wrong
+  buffer, which only slows a run, and no run checks a throughput bound for
+  it), and the ingest's tile-start test, which no port can show. The
+  `profiles` run catches one reorder-buffer survivor only with its present
+  dispatch timing.
 - The four-state check simulates the Yosys elaboration of the RTL in Icarus,
   because Icarus does not parse several SystemVerilog forms of the RTL.
+- The congestion summary of the route stage describes the first global
+  route, before the repair on the routes.
