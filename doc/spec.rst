@@ -587,6 +587,12 @@ start utilization on the grid       55.9%
 die (core and 2.16 um margin)       300.672 x 241.38 um
 ==================================  ==============
 
+The planned size of 50,000 cells was corrected by the first synthesis to
+about 150,000 at six lanes (run record "Sizing run: setting LANES"), and
+the specification's ceiling on synthesized cells is twice that, 300,000. The
+frozen die, 300.672 x 241.38 um (72,577 um2, aspect 1.25), is the
+specification's ceiling on die area.
+
 The core is rounded up to the placement grid (0.432 um across, 8 rows of
 0.27 um up), which moves the utilization by less than a tenth of a point.
 An aspect of 1.25 lies inside the allowed 1:1 to 1.3:1 and keeps the bank

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on synthesized cells, twice the planned 50,000
-cells = 100000
+# ceiling on synthesized cells, twice the planned size; the plan of 50,000
+# was corrected to about 150,000 at six lanes by the first synthesis
+cells = 300000
 
 [limits]
 ir_drop_pct = 3
@@ -82,3 +83,15 @@ max = 6
 [[goal]]
 figure = "bench_bank_latency_spread"
 max = 0
+
+# outline frozen at RTL freeze: 56% start utilization, die 300.672 x 241.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 72577
+
+# outline aspect ratio, 1:1 to 1.3:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.0
+max = 1.3
