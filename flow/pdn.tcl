@@ -16,12 +16,12 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 1.6 -pitch $top_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 1.6 -pitch $top_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
 
 # Default V6 and V8 arrays break the deck's cut spacing, so both get an
 # explicit cut pitch.
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch [list $rail_via_pitch $rail_via_pitch]
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

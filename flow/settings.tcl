@@ -76,16 +76,24 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # power grid
+# Sizes follow the drop budget of the floorplan notes (section Power grid).
+# The rail vias stand one a rail pitch: a full array along every rail gave the
+# detailed router about 4.8 million fixed cuts and most of its memory.
+# M8 and M9 are capped at 2 um wide by the kit, so the top straps get denser
+# instead, and the offset puts two straps of each net under every bump pad.
 set rail_width 0.018
 set rail_pitch 0.54
+set rail_via_pitch 0.54
 set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 21.6
-set top_width 1.6
-set top_pitch 21.6
+set top_width 1.8
+set top_spacing 3.6
+set top_pitch 10.8
+set top_offset 2.9
 
 # The floorplan check holds the core to its start utilization, synthesized
 # cells and macros over the core area, within half a point.
