@@ -1,6 +1,7 @@
 # Clock tree of cdm, then setup and hold repair on the propagated clocks
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
+source [file join [file dirname [file normalize [info script]]] netlist.tcl]
 
 read_db $build/5_scan.odb
 read_corner_timing
@@ -48,8 +49,9 @@ if {$gates == 0} {
 }
 
 # SRAMs on the register tree
-# Each SRAM joins the leaf net of the ungated tree whose driver lies nearest
-# to its clock pin, so it is clocked with the registers that feed it.
+# Each SRAM gets a leaf buffer of its own at its clock pin, fed from the net
+# above the nearest register leaf. It is then clocked at the depth of the
+# registers that feed it, and its pin load and wire stay off their leaf.
 set leaves {}
 foreach iterm $free_registers {
   set net [$iterm getNet]
@@ -57,13 +59,16 @@ foreach iterm $free_registers {
     lappend leaves $net
   }
 }
+set db [ord::get_db]
+set sram_buffer [$db findMaster $sram_clock_buffer]
+set index 0
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach net $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
@@ -73,14 +78,125 @@ foreach iterm $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName] on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+  set parent [[iterm_of [[$best getFirstOutput] getInst] A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set leaf [odb::dbNet_create $block clknet_sram_$index]
+  $leaf setSigType CLOCK
+  [iterm_of $buffer A] connect $parent
+  [iterm_of $buffer Y] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName] on its own leaf from [$parent getName]"
+  incr index
 }
+detailed_placement
+
+# slow leaves
+# The tree builder sizes leaves by load and diameter only. A leaf whose worst
+# sink slew at SS (placement estimate) is above the target is split in two
+# along its longer side, and the far half gets a buffer of its own on the same
+# parent net. The target leaves room for routing detours, which made the
+# signed-off slews up to a third higher than these estimates.
+set ::clock_tree_built 1
+read_strict_sdc $root/constraints/cdm_func.sdc
+set_wire_rc -clock -layer $clock_wire_layer
+
+proc leaf_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc split_leaf {net name} {
+  global block
+  set driver [[$net getFirstOutput] getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  lassign [centre_of $driver] driver_x driver_y
+  set middle [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$middle - 1}]]
+  set high [lrange $sinks $middle end]
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [iterm_of $buffer A] connect [[iterm_of $driver A] getNet]
+  [iterm_of $buffer Y] connect $leaf
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set split 0
+for {set round 0} {$round <= $leaf_split_rounds} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  array unset seen
+  foreach sta_net [get_nets -of_objects [all_registers -clock_pins]] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {[info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    if {[leaf_slew $net] > $leaf_slew_target} {
+      lappend slow $net
+    }
+  }
+  puts "round $round: [llength $slow] clock nets over $leaf_slew_target ps"
+  if {![llength $slow] || $round == $leaf_split_rounds} {
+    break
+  }
+  foreach net $slow {
+    incr split [split_leaf $net clkbuf_split_${round}_[$net getId]]
+  }
+  detailed_placement
+}
+puts "clock nets split: $split"
+
+# scan chains by leaf
+source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
+detailed_placement
 
 # constraints on the built tree
 # Reading the constraints again makes the clocks propagated and moves every
 # port budget to the mean clock arrival at the registers.
-set ::clock_tree_built 1
 read_strict_sdc $root/constraints/cdm_func.sdc
 estimate_parasitics -placement
 report_worst_slack -max

@@ -2,7 +2,7 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-read_db $build/6_3_route.odb
+read_db $build/6_4_eco.odb
 set final $build/6_final
 set logs $build/logs
 file mkdir $logs

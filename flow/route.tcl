@@ -33,7 +33,49 @@ puts $handle $overflow
 close $handle
 puts "overflowing gcells $overflow"
 
+# timing on the routes
+estimate_parasitics -global_routing
+report_stage $reports/groute_first
+foreach corner $timing_corners {
+  puts "corner $corner"
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+}
+
+# repair on the routes
+# Route parasitics put the scan enable leaves over the slew limit and move
+# setup and hold away from the tree's estimate, so both are repaired here.
+# Each repair is legalized and its changed nets routed again. Repair leaves a
+# constant net alone, so the case analysis on the test pins is lifted while it
+# runs, as in the scan stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+read_strict_sdc $root/constraints/cdm_func.sdc
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+
+foreach report {congestion_design congestion_timing} {
+  set file $reports/$report.rpt
+  if {[file exists $file] && [file size $file] > 0} {
+    set handle [open $file]
+    set overflow [expr {$overflow + max(1, [regexp -all {violation type} [read $handle]])}]
+    close $handle
+  }
+}
+set handle [open $reports/groute_overflow.txt w]
+puts $handle $overflow
+close $handle
+puts "overflowing gcells after repair $overflow"
+
 # heat map
+# The map and the summary describe the routes as saved, after repair.
 # The viewer's maps exist only once it has started, which the picture does.
 # Qt draws offscreen, since there is no display, and outside the GUI the
 # picture takes a single display option.
@@ -117,47 +159,6 @@ foreach name [concat core [dict keys $regions]] {
 }
 close $handle
 puts [exec cat $reports/congestion_tiles.txt]
-
-# timing on the routes
-estimate_parasitics -global_routing
-report_stage $reports/groute_first
-foreach corner $timing_corners {
-  puts "corner $corner"
-  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
-}
-
-# repair on the routes
-# Route parasitics put the scan enable leaves over the slew limit and move
-# setup and hold away from the tree's estimate, so both are repaired here.
-# Each repair is legalized and its changed nets routed again. Repair leaves a
-# constant net alone, so the case analysis on the test pins is lifted while it
-# runs, as in the scan stage.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-read_strict_sdc $root/constraints/cdm_func.sdc
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
-
-foreach report {congestion_design congestion_timing} {
-  set file $reports/$report.rpt
-  if {[file exists $file] && [file size $file] > 0} {
-    set handle [open $file]
-    set overflow [expr {$overflow + max(1, [regexp -all {violation type} [read $handle]])}]
-    close $handle
-  }
-}
-set handle [open $reports/groute_overflow.txt w]
-puts $handle $overflow
-close $handle
-puts "overflowing gcells after repair $overflow"
 
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -25,6 +25,9 @@ proc read_corner_timing {} {
 # where the tree is routed, so the tree is sized for M5.
 set clock_wire_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_[flavour_tag [lindex $flavours 0]]
+set sram_clock_buffer BUFx6f_ASAP7_75t_[flavour_tag [lindex $flavours 0]]
+set leaf_slew_target 55
+set leaf_split_rounds 4
 set lane_gate_pattern {^lane\\?\[(\d+)\\?\]\.u_gate\.u_icg$}
 set hold_margin 15
 
@@ -50,6 +53,15 @@ set crossbar_pattern {^u_xbar\.}
 
 # detailed route
 set route_iterations 64
+
+# ECO on the routed layout
+# Margins are derived in the clock tree notes (section Margins): the ECO's
+# own rerouting moves slack by a few picoseconds, and sign-off must stay
+# non-negative on a rerun.
+set eco_slew_margin 15
+set eco_cap_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 10
 
 # The filler must match the flavour of its neighbours (DPL-0050), so every
 # flavour brings its own decaps and fillers.

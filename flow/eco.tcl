@@ -1,0 +1,142 @@
+# Repair of cdm on its routed layout, with extracted parasitics
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
+
+read_db $build/6_3_route.odb
+set ::clock_tree_built 1
+read_corner_timing
+set reports $build/reports
+set block [ord::get_db_block]
+
+# extraction
+# The kit's rules hold one process corner, so one extraction serves both
+# corners. Each corner reads the file by name, because a single read leaves
+# the fast corner's hold a few picoseconds off the sign-off figure.
+proc extract_routes {spef} {
+  global platform timing_corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_routed {prefix} {
+  global timing_corners
+  report_stage $prefix
+  foreach corner $timing_corners {
+    puts "corner $corner"
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_routes $build/6_4_eco_routed.spef
+report_routed $reports/eco_routed
+
+# snapshot
+# Nets whose pins change, or whose cells move or change size, lose their
+# wires before the incremental route. Everything else keeps its routing.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set pins_before([$net getName]) [net_signature $net]
+  }
+}
+
+# repair
+# Repair leaves a constant net alone, so the case analysis on the test pins
+# is lifted while it runs, as in the earlier stages.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_strict_sdc $root/constraints/cdm_func.sdc
+repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# legalization
+# Cells that repair left alone are locked, so that only new and resized cells
+# move and the routing around them stays.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# rip-up
+set changed_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    set changed($name) 1
+    incr changed_count
+  }
+}
+set ripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_signature $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[info exists changed([[$iterm getInst] getName])]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+}
+puts "ECO: $changed_count cells new, moved or resized, $ripped nets ripped up"
+
+# route
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
+  error "the incremental global route of the ECO overflows, see $reports/congestion_eco.rpt"
+}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "router violations $violations"
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# timing after the ECO
+extract_routes $build/6_4_eco.spef
+report_routed $reports/eco
+lassign [flavour_share SLVT] slvt cells
+puts [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+write_db $build/6_4_eco.odb
+if {$violations} {
+  error "$violations routing violations remain, see $reports/eco_drc.rpt"
+}
