@@ -92,8 +92,9 @@ run                  drives                                      checks         
                                                                  and tile count 6, each sticky bit cleared alone by
                                                                  writing one, other bits ignore writes
 ``overflow``         THRESH and SCALE from ``meta.hex``, then    results with ``profile_stored``, profile count 64,  Profile store, S4
-                     ``overflow``                                entries 0 and 63 of both images whole and word 0
-                                                                 of every entry against ``prof.hex``
+                     ``overflow``, then tile 0 again once for    entries 0 and 63 of both images whole and word 0
+                     each TRACE value below LANES                of every entry against ``prof.hex``, then both
+                                                                 profile buffers of every lane
 ``clear``            ``overflow`` with CLEAR written after 150   results, and one retirement boundary inside the     Statistics, S2
                      results                                     clear's window that explains every used map
                                                                  entry, every ``profile_stored`` flag, the
@@ -102,17 +103,35 @@ run                  drives                                      checks         
                      core reset released once while a request    writes to the slice unchanged with done clear, a
                      is pending and once in the middle of the    read in the frame shifted across the release
                      next frame                                  answered, registers at their reset values
-``profiles``         maps cleared, THRESH and SCALE from         results, every word of the used map entries and     Statistics, Profile
-                     ``meta.hex``, then ``profiles`` at full     of two unused ones against ``map.hex``, every       store, S4
-                     rate on both streams, ``res_ready`` high    word of both images of every stored profile entry
-                                                                 against ``prof.hex``, STATUS tile and profile
-                                                                 counts
+``profiles``         maps cleared, THRESH and SCALE from         results, site rate at least 80% of LANES/16,        Statistics, Profile
+                     ``meta.hex``, then ``profiles`` at full     every word of the used map entries and of two       store, Collector,
+                     rate on both streams, ``res_ready`` high,   unused ones against ``map.hex``, every word of      S4
+                     then tile 0 again once for each TRACE       both images of every stored profile entry against
+                     value below LANES                           ``prof.hex``, STATUS tile and profile counts, then
+                                                                 both profile buffers of every lane
 ===================  ==========================================  ==================================================  ======================
 
 A map read of word 0 takes a read slot of the statistics unit, so in
 ``backpressure`` some reads meet a result that waits for that slot while
 the next one is offered. An update lost there shows in the count of its
 entry.
+
+The ``profiles`` run measures its site rate as ``workload`` does and
+must reach 80% of LANES/16, the specification's bar for the workload. Its
+64 profile copies hold off retirement for 11 cycles each, but the lanes
+keep measuring meanwhile, so the RTL still reaches 95.2%. A collector that
+releases the wrong buffer after a copy leaves lanes with one buffer, and
+the rate then falls to about 56%.
+
+Both profile buffers of every lane are checked at the end of ``overflow``
+and ``profiles``, after their other checks. Tile 0 of the case is sent
+again once for each lane, with TRACE set to that lane while the block is
+idle, and the traced lane must start at least one site 16 cycles after the
+previous one. Only a lane whose other buffer is free can do that, and a
+lane with both buffers free does it for most of its sites (at least 70 of
+about 85 in either run). With the profile store full, the results of a
+repeated tile equal those of tile 0 in ``res.hex`` with the tile number of
+the repeat and ``profile_stored`` clear.
 
 A TRACE value at or above LANES selects no lane. The specification
 only says that the traced lane drives the debug ports, and we take it that
@@ -181,11 +200,6 @@ A ring command runs at most once per frame, so a map read can't arrive
 during a clear, which takes about 256 core cycles. STATUS bit 2 is
 therefore only seen clear. A profile readback meets a commit only by chance.
 
-The ingest checks that its pixel half is free only at the first beat of a
-tile. The RTL marks the half busy when that tile ends, so a check at a
-later beat would always find it free, and the difference can't be seen at
-the ports.
-
 The reorder buffer records, for each entry, the lane and profile buffer of
 the result. A fault in one entry for one lane shows only when an
 out-of-tolerance result of that lane and buffer sits in that entry. The
@@ -194,3 +208,47 @@ which lane and buffer take it is up to the dispatcher. The ``profiles`` case
 therefore puts all of its out-of-tolerance sites on tags 7, 17 and 27, and
 with the fixed timing of its run each of these tags meets nearly every pair
 of lane and buffer.
+
+A wrong buffer bit in an entry makes the collector copy and release the
+lane's other buffer, so one buffer of that lane stays held from then on.
+The lane buffer check therefore finds the fault once it has met a single
+result, whether or not the other buffer was refilled before its copy.
+Which results meet it still depends on the dispatcher.
+
+Mutants
+=======
+
+In its default draw the sign-off mutant check catches every mutant except
+the two below. Neither changes a port in a zero-delay simulation, whatever
+the inputs. The sign-off's proof can't set them aside: it cuts the SRAM out
+and so sees its clock pin change, and it does not settle the ingest one
+within its time limit.
+
+=================================================  ==========================================================
+mutant                                             why no port shows it
+=================================================  ==========================================================
+clock of profile SRAM 1 inverted                   Every input of the SRAM comes from a flop, so at the
+(``cdm_profile``, instance ``u_prof_1``)           falling edge it holds what the rising edge would sample,
+                                                   and a commit writes the same data half a cycle early. The
+                                                   read data also arrives half a cycle early, but the
+                                                   readback registers take it only in the cycle after the
+                                                   read, and no second read can come in that cycle, because
+                                                   the configuration unit starts the next readback only
+                                                   after the answer of the previous one. The half cycle is
+                                                   a timing matter for the sign-off's timing checks.
+``beat_q == 10'd0`` stuck at 1 in ``tile_start``   The ingest then checks that its pixel half is free at
+(``cdm_ingest``)                                   every beat instead of the first beat of a tile. Only the
+                                                   end of a tile in that half marks the half busy, and the
+                                                   ingest and the dispatcher count tile ends in step from
+                                                   the same reset, so a check at a later beat always finds
+                                                   the half free.
+=================================================  ==========================================================
+
+Two mutants that survived earlier benches are now caught. The collector's
+``start_copy`` stuck at 1 as the enable of the buffer to release after a
+copy releases the buffer of the next result instead, which leaves lanes
+with one buffer. The ``profiles`` site rate bar and the lane buffer check
+catch it. A lane's buffer bit stuck at 0 in one reorder buffer entry used to
+show only when the other buffer was refilled before the copy, which
+depended on the dispatch timing of ``profiles``. The lane buffer check
+catches it from the held buffer.

@@ -9,6 +9,9 @@ module cdm_tb;
   localparam int MAX_ERRORS = 5;
   localparam int LATENCY    = 6;
 
+  // site rate bar of the profiles run, in percent of LANES/16
+  localparam int PROFILES_RATE_PCT = 80;
+
   // A reset pin reaches the logic through two synchronizer flops and two
   // reset flops, so a domain leaves reset on the fifth edge after release.
   localparam int RESET_EDGES = 4;
@@ -689,6 +692,41 @@ module cdm_tb;
     $display("profile entries checked: %0d of each image", stored);
   endtask
 
+  // both profile buffers of every lane, after the run's own checks
+  // A lane can start a site 16 cycles after the previous one only while its
+  // other buffer is free, so a buffer left held by a wrong release shows
+  // here whichever tag, lane and buffer took the site. Tile 0 of the case is
+  // sent again once per traced lane, and with the profile store full its
+  // results differ from the case's only in tile number and profile_stored.
+  task automatic check_lane_buffers();
+    int tile;
+
+    if (int'(meta_mem[7]) < 64) fail("lane buffer check needs a case that fills the profile store");
+    tile = int'(meta_mem[5]);
+    res_total = results_before_tile(1);
+    for (int lane = 0; lane < lanes; lane++) begin
+      ring_write(ADDR_TRACE, 32'(lane));
+      for (int r = 0; r < res_total; r++) begin
+        res_mem[r][61] = 1'b0;
+        res_mem[r][16:9] = 8'(tile);
+      end
+
+      stream_restart();
+      trace_clear();
+      latency_clear();
+      trace_on = 1'b1;
+      stream_to(pix_tile_end(1), site_tile_end(1));
+      wait_all_results(20000);
+      trace_check_idle();
+      trace_on = 1'b0;
+      $display("lane %0d: %0d sites, %0d started 16 cycles after the previous", lane, groups, back_to_back);
+      if (back_to_back == 0)
+        fail($sformatf("lane %0d never started a site 16 cycles after the previous one in tile %0d", lane,
+                       tile));
+      tile++;
+    end
+  endtask
+
   // map arithmetic
   function automatic bit measured(logic [63:0] result);
     return !result[59] && !result[60];
@@ -1200,6 +1238,7 @@ module cdm_tb;
     int           stored;
     int           last;
 
+    read_lanes();
     load_case("overflow");
     op_write(ADDR_THRESH, meta_mem[3]);
     op_write(ADDR_SCALE, meta_mem[4]);
@@ -1235,6 +1274,7 @@ module cdm_tb;
         expect_word($sformatf("profile image %0d entry %0d word 0", i / stored, i % stored),
                     prof_mem[64 * (i / stored) + i % stored][31:0], op_value[i - first]);
     end
+    check_lane_buffers();
   endtask
 
   task automatic run_clear();
@@ -1334,6 +1374,9 @@ module cdm_tb;
   endtask
 
   task automatic run_profiles();
+    real rate;
+
+    read_lanes();
     load_case("profiles");
     clear_maps();
     op_write(ADDR_THRESH, meta_mem[3]);
@@ -1344,9 +1387,20 @@ module cdm_tb;
     stream_to(pix_total, site_total);
     wait_all_results(20000);
     trace_check_idle();
+
+    // The copy-out stalls retirement, but the lanes keep working meanwhile,
+    // so the run must still reach the workload's rate bar.
+    rate = real'(res_count - 1) / real'(res_last_cycle - res_first_cycle);
+    $display("profiles rate %0d results in %0d cycles, %0.2f%% of LANES/16", res_count,
+             res_last_cycle - res_first_cycle, 100.0 * rate * 16.0 / real'(lanes));
+    if (100.0 * rate * 16.0 / real'(lanes) < PROFILES_RATE_PCT)
+      fail($sformatf("profiles: %0d results took %0d cycles, below %0d%% of LANES/16", res_count,
+                     res_last_cycle - res_first_cycle, PROFILES_RATE_PCT));
+
     check_status(int'(meta_mem[5]), int'(meta_mem[7]), 0, 0);
     check_map_entries();
     check_profile_entries(int'(meta_mem[7]));
+    check_lane_buffers();
   endtask
 
   task automatic run_ring_core_reset();
