@@ -161,6 +161,9 @@ test: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb
 clean:
 	rm -rf $(BUILD)
 
+# hand-off views
+include flow/views.mk
+
 # Checks run on every landing
 ci:
 	scripts/ci.sh

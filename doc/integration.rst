@@ -9,6 +9,37 @@ from the neighbouring slice and the scan chains. The block's own timing and
 static drop are signed off with the copy alone, so the top level must give
 every copy the conditions below.
 
+The top level places the block from its hand-off views alone, which
+``make views`` writes into the build folder's ``views/`` from the final
+database. Unless a figure says otherwise, the figures in these notes come
+from the final database of run ``frozen`` (die 300.672 x 241.38 um) and will
+be read again from the closed database.
+
+===================  ============================================================
+file                 content
+===================  ============================================================
+``cdm.gds``          the finish stage's GDS (the fakerams stay empty cells)
+``cdm.v``            the final netlist, without fill and taps
+``cdm.lef``          the abstract, see Abstract below
+``cdm_SS.lib``,      timing models of the functional mode, one a corner
+``cdm_TT.lib``,
+``cdm_FF.lib``
+``cdm_SS.spef``,     parasitics of the final database, from the sign-off run's
+``cdm_TT.spef``,     extraction when it is newer than the database, otherwise
+``cdm_FF.spef``      from ``extract_parasitics`` with the platform's
+                     ``rcx_patterns.rules``
+``cdm_func.sdc``,    the constraints of each mode at the block's pins
+``cdm_shift.sdc``
+``cdm_pins.csv``     the pin table of section Pins
+``pin_timing.rst``   the comparison of section Timing model
+===================  ============================================================
+
+On the frozen database the two ways of extraction gave the same file apart
+from its date line. The LEF and the three Liberty files are also committed
+under ``views/``, and the sign-off run compares them with the ones just
+built (check ``rebuilt``). ``make signoff`` builds the views first. The
+committed copies must be renewed whenever the database changes.
+
 What the top level provides
 ===========================
 
@@ -37,18 +68,24 @@ ring ports                  ``ring_dout`` of one copy to ``ring_din`` of the nex
 ``scan_en``, ``test_mode``  ``test_mode`` held low in mission mode
 ==========================  ===========================================================  =====================================
 
-Every clock and data input is assumed driven by a BUFx2_ASAP7_75t_R or
-stronger, and every output sees at most 5 fF, so a longer top-level wire
-needs a buffer next to the pin. The ring inputs sit at the south-west end of
-the south edge and the ring outputs at its south-east end, so copies placed
-side by side chain with short wires.
+Every data input is assumed driven by a BUFx2_ASAP7_75t_R or stronger, and
+every output sees at most 5 fF, so a longer top-level wire needs a buffer
+next to the pin. The clock pins are driven by the top level's clock tree.
+The block's sign-off constraints put a BUFx2 on them as well, but the views
+are written without it, because write_timing_model would add that cell's
+delay to every arc. The ring inputs sit at the south-west end of the south
+edge (``ring_din`` at x = 10.044 um) and the ring outputs at its south-east
+end (``ring_dout`` at x = 290.652 um), so copies placed side by side chain
+with short wires.
 
 Supply bumps
 ============
 
 The block's supply pins are its M9 straps, 1.6 um wide and vertical, with one
 VSS and one VDD strap 3.2 um apart (centre to centre) in every 21.6 um. At the
-present outline there are 14 VSS and 13 VDD straps. The grid below them is
+present outline there are 14 VSS and 14 VDD straps, the first pair centred at
+x = 6.16 um (VSS) and 9.36 um (VDD), each running from y = 2.151 to
+239.229 um. The grid below them is
 described in the floorplan and clocking notes, section Power grid.
 
 Pitch
@@ -84,11 +121,16 @@ A copy that is one pitch further (or an odd number of pitches in x plus y)
 sees VDD and VSS swapped. Because every bump column sits midway between a VSS
 and a VDD strap, the swapped copy's feed points lie where the other net's lie
 in the checked copy, so its drop should be almost the same, and
-``--first-net VSS`` (below) writes its points for a check of its own. A copy
-may also be flipped about the x axis (MX), because the rows are centred, and
-with an even number of rows that swaps the nets in the same way.
-Other orientations need an origin of their own (``--origin``) and a check of
-their own.
+``--first-net VSS`` (below) writes its points for a check of its own. The
+placement below avoids this, and every copy sees the bumps of the checked
+copy.
+
+Copies are placed R0 only. Flipped about the x axis (MX), a copy would see
+the bump nets swapped, and its west and east pins would fall 12 nm off the
+M4 tracks, because the die height of 241.38 um is not a whole number of M4
+pitches (0.048 um). Flipped about the y axis (MY), its south and north pins
+would fall off the M5 tracks and its bumps off the checked sites. The LEF has
+no SYMMETRY statement, so placers keep R0.
 
 Bumps on one block
 ------------------
@@ -97,6 +139,232 @@ At the die of 300.672 x 241.38 um the grid has 7 columns and 6 rows, so 42
 bumps land on a copy, 21 VDD and 21 VSS, and 336 on the eight copies. The
 package, the bumps themselves and the top-level grid above M9 are outside
 the block's check.
+
+Placing eight copies
+====================
+
+The eight copies stand in four columns and two rows, all R0, with copy 0 at
+the south-west and the copies numbered along each row from the west, row by
+row. The lower-left corner of copy 0 lies 7.76 um left of and 12.69 um below
+a VDD bump, as in Alignment above.
+
+==========  ===========================  ==============================
+direction   pitch                        space between copies
+==========  ===========================  ==============================
+x           345.6 um (8 bump pitches)    44.928 um
+y           259.2 um (6 bump pitches)    17.82 um
+==========  ===========================  ==============================
+
+Both pitches are even multiples of the bump pitch, so every copy sees the
+same 42 bump sites with the same nets as the checked copy. The smallest
+multiple that clears the die in x, 7 pitches (302.4 um), would swap VDD and
+VSS at every other column and leave 1.728 um between copies, too little to
+reach the 131 ``pix_*`` pins on the west edge and the 66 ``res_*`` pins on
+the east edge of the next copy. In y, 6 pitches are the smallest multiple
+that clears the die.
+
+The space between columns is the top level's channel for the pixel and
+result buses, with one bump column of the chip grid over it to feed the top
+level's own cells there. The space between rows carries the south-edge pins
+of the upper row (52 on M5: ring, clocks, resets, scan and debug) and the
+north-edge pins of the lower row (the 67 ``site_*`` pins on M5). It has no
+bump row over it.
+
+Ring daisy chain
+----------------
+
+The ring runs through the copies in their numbering. Within a row each hop
+goes from ``ring_dout`` at the south-east end of one copy to ``ring_din`` at
+the south-west end of the next, about 83 um along the channel below the row.
+The hop from copy 3 to copy 4 climbs the east margin and runs back along the
+channel between the rows, about 1,634 um. The strobe follows the data on
+the same route. Every hop starts with a repeater (BUFx4f_ASAP7_75t_R) next to
+``ring_dout``, so that the pin sees no more than the 5 fF of the block's
+budget, and has a repeater every 200 um. The host drives ``ring_din`` and
+``ring_stb_in`` of copy 0 and reads ``ring_dout`` and ``ring_stb_out`` of
+copy 7, whose frame it therefore sends first.
+
+Scan chains
+-----------
+
+Every copy keeps its 16 chains. The top level may link them from copy to
+copy (``scan_out[i]`` of one copy to ``scan_in[i]`` of the next, chains 0 to
+14 on ``clk`` and chain 15 on ``ring_clk``) along the same channels as the
+ring, or take them to its own scan ports. ``scan_en`` and ``test_mode`` are
+shared by all copies and are held low in mission mode.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``ring_clk`` reach every copy from the top level's trees, which
+balance them at the block pins. Each copy adds its own insertion delay,
+which the models give as the clock-tree arcs of the clock pins. Skew between
+copies matters where a path runs between copies: the ring hops on
+``ring_clk``, and linked scan chains in mode ``shift``. ``rst_n`` and
+``ring_rst_n`` may fan out to all copies unsynchronized, since each copy
+synchronizes them itself.
+
+Budgets of the top-level wires
+------------------------------
+
+=====================  ==================================================================
+wire                   budget
+=====================  ==================================================================
+ring hop               setup and hold met with the models at every corner, with
+                       the repeaters above (see the copy check below)
+``clk``, ``ring_clk``  skew between neighbouring copies within the hold slack of the
+                       paths between them
+data ports             the port budgets of What the top level provides, from the
+                       block's mean clock arrival, as written in ``cdm_func.sdc``
+                       and ``cdm_shift.sdc``
+resets                 free of glitches, no timing between copies
+=====================  ==================================================================
+
+Copy check
+----------
+
+``scripts/check_copies.tcl`` reads the LEF and the three Liberty models into
+OpenROAD, places the eight copies on a chip outline with the bump grid as
+above, and connects the ring with its repeaters. It checks that the die is
+on the placement grid, that the copies stay apart and inside the chip, that
+every copy sees the checked copy's 42 bump sites with their nets, that every
+bump's pad covers a strap of its own net, that every signal pin of every
+copy lies on a track of its layer, and that each ring hop meets setup and
+hold at SS, TT and FF, with the platform's wire estimate and an ideal
+``ring_clk`` at the copies. The plan can be changed with a file named by
+``CHECK_PLAN``. ``tests/test_check_copies.sh`` runs the plan above and four
+broken plans from ``tests/cases/copies``, which it must reject: a pitch that is
+no multiple of the bump pitch, an odd pitch, an upper row flipped MX and rows
+that overlap.
+
+.. code-block:: sh
+
+   make check-copies test-check-copies
+
+On the views of the frozen database every check passed. The worst hops
+were these (slack in ps, from the check's log):
+
+=============  ===========  =============  ============  ============
+hop            length (um)  setup at SS    hold at SS    hold at FF
+=============  ===========  =============  ============  ============
+within a row   83           9,008.5        440.5         268.4
+copy 3 to 4    1,634        7,394.5        1,986.1       1,334.7
+=============  ===========  =============  ============  ============
+
+The clock ports of the copies are ideal and balanced in this check, so the
+hold slack of a hop within a row (268 ps at FF) is the skew of ``ring_clk``
+that the top level may leave between neighbouring copies, late at the
+receiving copy. Setup leaves most of the 10 ns period to the wire.
+
+Abstract
+========
+
+``cdm.lef`` comes from ``write_abstract_lef -bloat_occupied_layers`` on the
+final database. It is a CLASS BLOCK macro of 300.672 x 241.38 um, a whole
+number of sites (5,568 x 894 at 0.054 x 0.27 um), with its origin at the
+lower-left corner of the die.
+
+=============  ==============================================================
+layer          content of the abstract
+=============  ==============================================================
+M1 to M8       one obstruction over the whole die
+M9             the 28 supply straps as pins ``VDD`` and ``VSS``, and
+               obstructions over the rest of the die
+M4             the west and east signal pins, 0.084 x 0.024 um on the die
+               edge, on the M4 tracks (0.012 um plus a multiple of 0.048 um)
+M5             the south and north signal pins, 0.024 x 0.084 um, on the M5
+               tracks (the same grid in x)
+=============  ==============================================================
+
+The top level routes nothing over the block on M1 to M9. Above the block it
+uses only V9 and the Pad layer, for the bump pads and their vias onto the M9
+straps of their own net. Top-level cells keep a halo of 2.16 um around each
+copy, the block's own margin between die and core, so that the pins on M4
+and M5 can be reached from outside.
+
+Timing model
+============
+
+The models are written by ``write_timing_model``, in one OpenROAD session a
+corner, from the final database with its parasitics and the functional
+constraints, with clocks propagated and no driving cell on the clock pins.
+The table compares the pin timing that each model gives with the block's
+own timing of the database at the same corner, per interface and in ps after
+the clock edge at the block's clock pin, with the BUFx2 drive and 5 fF loads
+of the constraints. For an input, late and early are the latest time at
+which the pin may switch for setup and the earliest for hold, and for an
+output they are the latest and earliest time at which it switches. The model
+side times the model alone in a wrapper with ``cdm_func.sdc``.
+
+The table is written by ``make views`` as ``pin_timing.rst`` and copied
+here from the views of the frozen database.
+
+============  =========  ======  ==========================  ==========================
+interface     kind       corner  database (late, early)      model (late, early)
+============  =========  ======  ==========================  ==========================
+pix_in        input      SS      963.6, 292.2                986.8, 261.8
+pix_in        input      TT      974.8, 241.8                991.5, 219.6
+pix_in        input      FF      977.3, 216.6                991.5, 198.7
+site_in       input      SS      947.6, 260.3                977.3, 222.6
+site_in       input      TT      969.5, 224.0                991.5, 196.9
+site_in       input      FF      976.7, 207.0                992.5, 186.3
+res_ready     input      SS      891.5, 280.3                922.1, 250.1
+res_ready     input      TT      908.9, 228.2                931.6, 205.9
+res_ready     input      FF      912.5, 201.2                931.0, 183.4
+ring_in       input      SS      9525.3, -12.2               9544.0, -31.9
+ring_in       input      TT      9592.6, -3.5                9606.9, -18.8
+ring_in       input      FF      9621.0, 5.1                 9633.6, -7.7
+scan_in       input      SS      961.2, 333.9                986.0, 306.4
+scan_in       input      TT      935.6, 257.2                955.4, 235.1
+scan_in       input      FF      921.7, 214.4                938.2, 196.1
+scan_in15     input      SS      9702.0, 91.5                9715.2, 71.4
+scan_in15     input      TT      9715.2, 83.2                9726.2, 67.5
+scan_in15     input      FF      9723.0, 81.0                9732.8, 67.8
+pix_ready     output     SS      590.9, 500.4                604.3, 533.6
+pix_ready     output     TT      440.0, 378.5                448.7, 401.2
+pix_ready     output     FF      355.5, 309.4                361.6, 326.3
+site_ready    output     SS      571.0, 487.8                585.2, 523.9
+site_ready    output     TT      433.6, 372.8                442.9, 398.8
+site_ready    output     FF      356.6, 308.4                363.1, 328.3
+res_out       output     SS      597.2, 458.4                611.0, 491.9
+res_out       output     TT      448.1, 346.2                457.1, 369.7
+res_out       output     FF      363.9, 282.3                370.4, 299.8
+dbg_out       output     SS      585.3, 466.2                598.8, 497.2
+dbg_out       output     TT      438.8, 354.6                447.6, 376.7
+dbg_out       output     FF      357.5, 291.5                363.6, 308.7
+ring_out      output     SS      507.5, 324.8                510.2, 341.9
+ring_out      output     TT      381.9, 252.7                383.7, 265.2
+ring_out      output     FF      308.3, 208.9                309.6, 218.6
+scan_out      output     SS      712.5, 455.3                725.5, 490.8
+scan_out      output     TT      534.8, 340.0                544.1, 364.2
+scan_out      output     FF      434.1, 275.1                441.0, 293.2
+scan_out15    output     SS      451.6, 384.1                468.9, 405.0
+scan_out15    output     TT      326.6, 289.9                337.7, 304.7
+scan_out15    output     FF      263.7, 229.0                271.5, 240.1
+============  =========  ======  ==========================  ==========================
+
+The models differ from the database by up to 38 ps, and not always on the
+safe side. For inputs they allow the data up to 31 ps later (``res_ready``
+at SS) and up to 38 ps earlier (``site_in`` at SS) than the database, and
+outputs switch up to 36 ps later at their earliest (``scan_out`` at SS),
+which flatters the top level's hold. Only the latest output times are
+pessimistic, by up to 17 ps. The size of the gaps follows the 5% cell and
+net derates of the block's constraints, which the models leave out. Until
+that is settled the top level should time its paths to and from the block
+with a hold margin of 40 ps and a setup margin of 35 ps at the pins.
+
+Clocks must be propagated when the models are used. Each model carries the
+insertion delay of its clocks as clock-tree arcs on ``clk`` and
+``ring_clk``, which OpenSTA adds only on a propagated clock. With an ideal
+clock it leaves the delay out of every clock-to-output arc (``pix_ready``
+then reads 154 ps at SS in place of 604 ps).
+
+``cdm_func.sdc`` and ``cdm_shift.sdc`` set the clocks propagated. They send
+every port budget from a virtual clock (``clk_registers``,
+``ring_clk_registers``) whose latency is the block's mean clock arrival at
+its registers, from 247.3 ps (FF) to 389.3 ps (SS) on ``clk`` and from
+107.5 ps to 148.9 ps on ``ring_clk``. The budgets thus count from the same
+point as in the block's own constraints.
 
 Static drop
 ===========
@@ -161,3 +429,356 @@ M5 add a few tenths of a percent, which leaves about 1% of margin.
 Coarser pitches that keep the alignment do not fit. At 64.8 um each bump
 feeds 2.25 times the current and the same sum gives about 4.2%, and at
 86.4 um about 8%. The measured drop comes from the sign-off run.
+
+Figures of one copy
+-------------------
+
+.. Power and static drop of one copy: to be filled in from the closure
+   run's sign-off report (figures power_mw, drop/VDD and drop/VSS).
+
+==================  ==============================
+figure              one copy
+==================  ==============================
+power               from the closure run
+static drop VDD     from the closure run
+static drop VSS     from the closure run
+==================  ==============================
+
+The frozen database missed the drop limit (9.50% on VDD and 8.86% on VSS at
+134.9 mW, in its run record), so no figure of that run is given here.
+
+Pins
+====
+
+Every signal pin of the block, along each edge from south to north (west and
+east) or from west to east (south and north), with the centre of its shape.
+``scripts/pin_table.tcl`` writes the table from a database, into these notes
+with ``make pin-table`` and as ``cdm_pins.csv`` with ``make views``. The
+supply pins are the M9 straps of section Supply bumps.
+
+.. pin table: generated by scripts/pin_table.tcl, do not edit
+
+The table is read from a die of 300.672 x 241.380 um.
+
+=====  ===  ==================  =========  =====  =======  =======
+edge   #    pin                 direction  layer  x (um)   y (um)
+=====  ===  ==================  =========  =====  =======  =======
+west   1    pix_data[0]         input      M4     0.042    112.956
+west   2    pix_data[45]        input      M4     0.042    113.052
+west   3    pix_data[57]        input      M4     0.042    113.148
+west   4    pix_data[21]        input      M4     0.042    113.244
+west   5    pix_data[108]       input      M4     0.042    113.340
+west   6    pix_data[87]        input      M4     0.042    113.436
+west   7    pix_data[82]        input      M4     0.042    113.532
+west   8    pix_data[54]        input      M4     0.042    113.628
+west   9    pix_data[3]         input      M4     0.042    113.724
+west   10   pix_data[14]        input      M4     0.042    113.820
+west   11   pix_data[120]       input      M4     0.042    113.916
+west   12   pix_data[101]       input      M4     0.042    114.012
+west   13   pix_data[98]        input      M4     0.042    114.108
+west   14   pix_data[89]        input      M4     0.042    114.204
+west   15   pix_data[73]        input      M4     0.042    114.300
+west   16   pix_data[68]        input      M4     0.042    114.396
+west   17   pix_data[63]        input      M4     0.042    114.492
+west   18   pix_data[43]        input      M4     0.042    114.588
+west   19   pix_data[52]        input      M4     0.042    114.684
+west   20   pix_data[44]        input      M4     0.042    114.780
+west   21   pix_data[39]        input      M4     0.042    114.876
+west   22   pix_data[33]        input      M4     0.042    114.972
+west   23   pix_data[29]        input      M4     0.042    115.068
+west   24   pix_data[117]       input      M4     0.042    115.164
+west   25   pix_data[18]        input      M4     0.042    115.260
+west   26   pix_data[127]       input      M4     0.042    115.356
+west   27   pix_data[11]        input      M4     0.042    115.452
+west   28   pix_data[114]       input      M4     0.042    115.548
+west   29   pix_data[109]       input      M4     0.042    115.644
+west   30   pix_data[103]       input      M4     0.042    115.740
+west   31   pix_ready           output     M4     0.042    115.836
+west   32   pix_data[7]         input      M4     0.042    115.932
+west   33   pix_data[85]        input      M4     0.042    116.028
+west   34   pix_data[75]        input      M4     0.042    116.124
+west   35   pix_data[48]        input      M4     0.042    116.220
+west   36   pix_data[56]        input      M4     0.042    116.316
+west   37   pix_data[46]        input      M4     0.042    116.412
+west   38   pix_data[37]        input      M4     0.042    116.508
+west   39   pix_data[30]        input      M4     0.042    116.604
+west   40   pix_data[26]        input      M4     0.042    116.700
+west   41   pix_data[119]       input      M4     0.042    116.796
+west   42   pix_data[17]        input      M4     0.042    116.892
+west   43   pix_data[12]        input      M4     0.042    116.988
+west   44   pix_data[123]       input      M4     0.042    117.084
+west   45   pix_data[115]       input      M4     0.042    117.180
+west   46   pix_data[97]        input      M4     0.042    117.276
+west   47   pix_data[10]        input      M4     0.042    117.372
+west   48   pix_data[105]       input      M4     0.042    117.468
+west   49   pix_data[100]       input      M4     0.042    117.564
+west   50   pix_data[9]         input      M4     0.042    117.660
+west   51   pix_data[96]        input      M4     0.042    117.756
+west   52   pix_data[92]        input      M4     0.042    117.852
+west   53   pix_data[47]        input      M4     0.042    117.948
+west   54   pix_data[64]        input      M4     0.042    118.044
+west   55   pix_data[81]        input      M4     0.042    118.140
+west   56   pix_data[78]        input      M4     0.042    118.236
+west   57   pix_data[74]        input      M4     0.042    118.332
+west   58   pix_data[70]        input      M4     0.042    118.428
+west   59   pix_data[67]        input      M4     0.042    118.524
+west   60   pix_data[13]        input      M4     0.042    118.620
+west   61   pix_data[5]         input      M4     0.042    118.716
+west   62   pix_data[2]         input      M4     0.042    118.812
+west   63   pix_data[113]       input      M4     0.042    118.908
+west   64   pix_data[49]        input      M4     0.042    119.004
+west   65   pix_data[83]        input      M4     0.042    119.100
+west   66   pix_data[41]        input      M4     0.042    119.196
+west   67   pix_data[38]        input      M4     0.042    119.292
+west   68   pix_data[34]        input      M4     0.042    119.388
+west   69   pix_data[112]       input      M4     0.042    119.484
+west   70   pix_data[27]        input      M4     0.042    119.580
+west   71   pix_data[23]        input      M4     0.042    119.676
+west   72   pix_data[1]         input      M4     0.042    119.772
+west   73   pix_data[16]        input      M4     0.042    119.868
+west   74   pix_data[95]        input      M4     0.042    119.964
+west   75   pix_data[124]       input      M4     0.042    120.060
+west   76   pix_data[42]        input      M4     0.042    120.156
+west   77   pix_data[40]        input      M4     0.042    120.252
+west   78   pix_data[91]        input      M4     0.042    120.348
+west   79   pix_data[24]        input      M4     0.042    120.444
+west   80   pix_data[106]       input      M4     0.042    120.540
+west   81   pix_data[102]       input      M4     0.042    120.636
+west   82   pix_data[71]        input      M4     0.042    120.732
+west   83   pix_data[116]       input      M4     0.042    120.828
+west   84   pix_data[22]        input      M4     0.042    120.924
+west   85   pix_data[104]       input      M4     0.042    121.020
+west   86   pix_data[61]        input      M4     0.042    121.116
+west   87   pix_data[107]       input      M4     0.042    121.212
+west   88   pix_data[118]       input      M4     0.042    121.308
+west   89   pix_data[36]        input      M4     0.042    121.404
+west   90   pix_data[110]       input      M4     0.042    121.500
+west   91   pix_data[111]       input      M4     0.042    121.596
+west   92   pix_data[20]        input      M4     0.042    121.692
+west   93   pix_data[58]        input      M4     0.042    121.788
+west   94   pix_data[4]         input      M4     0.042    121.884
+west   95   pix_data[86]        input      M4     0.042    121.980
+west   96   pix_data[90]        input      M4     0.042    122.076
+west   97   pix_data[55]        input      M4     0.042    122.172
+west   98   pix_data[28]        input      M4     0.042    122.268
+west   99   pix_data[121]       input      M4     0.042    122.364
+west   100  pix_data[122]       input      M4     0.042    122.460
+west   101  pix_data[53]        input      M4     0.042    122.556
+west   102  pix_data[125]       input      M4     0.042    122.652
+west   103  pix_data[126]       input      M4     0.042    122.748
+west   104  pix_data[19]        input      M4     0.042    122.844
+west   105  pix_valid           input      M4     0.042    122.940
+west   106  pix_data[50]        input      M4     0.042    123.036
+west   107  pix_data[15]        input      M4     0.042    123.132
+west   108  pix_data[79]        input      M4     0.042    123.228
+west   109  pix_last            input      M4     0.042    123.324
+west   110  pix_data[94]        input      M4     0.042    123.420
+west   111  pix_data[93]        input      M4     0.042    123.516
+west   112  pix_data[51]        input      M4     0.042    123.612
+west   113  pix_data[99]        input      M4     0.042    123.708
+west   114  pix_data[77]        input      M4     0.042    123.804
+west   115  pix_data[25]        input      M4     0.042    123.900
+west   116  pix_data[6]         input      M4     0.042    123.996
+west   117  pix_data[62]        input      M4     0.042    124.092
+west   118  pix_data[72]        input      M4     0.042    124.188
+west   119  pix_data[60]        input      M4     0.042    124.284
+west   120  pix_data[31]        input      M4     0.042    124.380
+west   121  pix_data[32]        input      M4     0.042    124.476
+west   122  pix_data[88]        input      M4     0.042    124.572
+west   123  pix_data[35]        input      M4     0.042    124.668
+west   124  pix_data[84]        input      M4     0.042    124.764
+west   125  pix_data[69]        input      M4     0.042    124.860
+west   126  pix_data[66]        input      M4     0.042    124.956
+west   127  pix_data[65]        input      M4     0.042    125.052
+west   128  pix_data[80]        input      M4     0.042    125.148
+west   129  pix_data[76]        input      M4     0.042    125.244
+west   130  pix_data[59]        input      M4     0.042    125.340
+west   131  pix_data[8]         input      M4     0.042    125.436
+north  1    site_data[0]        input      M5     145.212  241.338
+north  2    site_data[20]       input      M5     145.308  241.338
+north  3    site_data[23]       input      M5     145.404  241.338
+north  4    site_data[44]       input      M5     145.500  241.338
+north  5    site_data[34]       input      M5     145.596  241.338
+north  6    site_data[22]       input      M5     145.692  241.338
+north  7    site_data[12]       input      M5     145.788  241.338
+north  8    site_data[5]        input      M5     145.884  241.338
+north  9    site_data[35]       input      M5     145.980  241.338
+north  10   site_data[31]       input      M5     146.076  241.338
+north  11   site_data[27]       input      M5     146.172  241.338
+north  12   site_data[15]       input      M5     146.268  241.338
+north  13   site_data[1]        input      M5     146.364  241.338
+north  14   site_data[14]       input      M5     146.460  241.338
+north  15   site_valid          input      M5     146.556  241.338
+north  16   site_data[7]        input      M5     146.652  241.338
+north  17   site_data[62]       input      M5     146.748  241.338
+north  18   site_data[58]       input      M5     146.844  241.338
+north  19   site_data[54]       input      M5     146.940  241.338
+north  20   site_data[50]       input      M5     147.036  241.338
+north  21   site_data[47]       input      M5     147.132  241.338
+north  22   site_data[43]       input      M5     147.228  241.338
+north  23   site_data[40]       input      M5     147.324  241.338
+north  24   site_data[38]       input      M5     147.420  241.338
+north  25   site_data[17]       input      M5     147.516  241.338
+north  26   site_data[32]       input      M5     147.612  241.338
+north  27   site_data[2]        input      M5     147.708  241.338
+north  28   site_last           input      M5     147.804  241.338
+north  29   site_data[24]       input      M5     147.900  241.338
+north  30   site_data[21]       input      M5     147.996  241.338
+north  31   site_data[19]       input      M5     148.092  241.338
+north  32   site_data[16]       input      M5     148.188  241.338
+north  33   site_data[13]       input      M5     148.284  241.338
+north  34   site_data[10]       input      M5     148.380  241.338
+north  35   site_ready          output     M5     148.476  241.338
+north  36   site_data[9]        input      M5     148.572  241.338
+north  37   site_data[3]        input      M5     148.668  241.338
+north  38   site_data[63]       input      M5     148.764  241.338
+north  39   site_data[61]       input      M5     148.860  241.338
+north  40   site_data[18]       input      M5     148.956  241.338
+north  41   site_data[29]       input      M5     149.052  241.338
+north  42   site_data[25]       input      M5     149.148  241.338
+north  43   site_data[26]       input      M5     149.244  241.338
+north  44   site_data[53]       input      M5     149.340  241.338
+north  45   site_data[8]        input      M5     149.436  241.338
+north  46   site_data[11]       input      M5     149.532  241.338
+north  47   site_data[36]       input      M5     149.628  241.338
+north  48   site_data[60]       input      M5     149.724  241.338
+north  49   site_data[30]       input      M5     149.820  241.338
+north  50   site_data[33]       input      M5     149.916  241.338
+north  51   site_data[51]       input      M5     150.012  241.338
+north  52   site_data[4]        input      M5     150.108  241.338
+north  53   site_data[6]        input      M5     150.204  241.338
+north  54   site_data[42]       input      M5     150.300  241.338
+north  55   site_data[48]       input      M5     150.396  241.338
+north  56   site_data[37]       input      M5     150.492  241.338
+north  57   site_data[39]       input      M5     150.588  241.338
+north  58   site_data[59]       input      M5     150.684  241.338
+north  59   site_data[46]       input      M5     150.780  241.338
+north  60   site_data[57]       input      M5     150.876  241.338
+north  61   site_data[45]       input      M5     150.972  241.338
+north  62   site_data[49]       input      M5     151.068  241.338
+north  63   site_data[41]       input      M5     151.164  241.338
+north  64   site_data[55]       input      M5     151.260  241.338
+north  65   site_data[56]       input      M5     151.356  241.338
+north  66   site_data[28]       input      M5     151.452  241.338
+north  67   site_data[52]       input      M5     151.548  241.338
+east   1    res_data[56]        output     M4     300.630  118.332
+east   2    res_data[62]        output     M4     300.630  118.428
+east   3    res_data[41]        output     M4     300.630  118.524
+east   4    res_data[6]         output     M4     300.630  118.620
+east   5    res_data[8]         output     M4     300.630  118.716
+east   6    res_data[52]        output     M4     300.630  118.812
+east   7    res_data[33]        output     M4     300.630  118.908
+east   8    res_data[44]        output     M4     300.630  119.004
+east   9    res_ready           input      M4     300.630  119.100
+east   10   res_data[2]         output     M4     300.630  119.196
+east   11   res_data[28]        output     M4     300.630  119.292
+east   12   res_data[63]        output     M4     300.630  119.388
+east   13   res_data[55]        output     M4     300.630  119.484
+east   14   res_data[24]        output     M4     300.630  119.580
+east   15   res_data[23]        output     M4     300.630  119.676
+east   16   res_data[45]        output     M4     300.630  119.772
+east   17   res_data[20]        output     M4     300.630  119.868
+east   18   res_data[1]         output     M4     300.630  119.964
+east   19   res_data[38]        output     M4     300.630  120.060
+east   20   res_data[9]         output     M4     300.630  120.156
+east   21   res_data[35]        output     M4     300.630  120.252
+east   22   res_data[17]        output     M4     300.630  120.348
+east   23   res_data[49]        output     M4     300.630  120.444
+east   24   res_data[12]        output     M4     300.630  120.540
+east   25   res_data[11]        output     M4     300.630  120.636
+east   26   res_data[26]        output     M4     300.630  120.732
+east   27   res_data[37]        output     M4     300.630  120.828
+east   28   res_data[57]        output     M4     300.630  120.924
+east   29   res_data[51]        output     M4     300.630  121.020
+east   30   res_data[25]        output     M4     300.630  121.116
+east   31   res_data[29]        output     M4     300.630  121.212
+east   32   res_data[53]        output     M4     300.630  121.308
+east   33   res_data[36]        output     M4     300.630  121.404
+east   34   res_data[3]         output     M4     300.630  121.500
+east   35   res_data[43]        output     M4     300.630  121.596
+east   36   res_data[47]        output     M4     300.630  121.692
+east   37   res_data[50]        output     M4     300.630  121.788
+east   38   res_data[54]        output     M4     300.630  121.884
+east   39   res_data[58]        output     M4     300.630  121.980
+east   40   res_data[61]        output     M4     300.630  122.076
+east   41   res_data[7]         output     M4     300.630  122.172
+east   42   res_data[60]        output     M4     300.630  122.268
+east   43   res_data[13]        output     M4     300.630  122.364
+east   44   res_data[18]        output     M4     300.630  122.460
+east   45   res_data[22]        output     M4     300.630  122.556
+east   46   res_data[19]        output     M4     300.630  122.652
+east   47   res_data[31]        output     M4     300.630  122.748
+east   48   res_data[30]        output     M4     300.630  122.844
+east   49   res_data[48]        output     M4     300.630  122.940
+east   50   res_data[59]        output     M4     300.630  123.036
+east   51   res_valid           output     M4     300.630  123.132
+east   52   res_data[16]        output     M4     300.630  123.228
+east   53   res_data[14]        output     M4     300.630  123.324
+east   54   res_data[27]        output     M4     300.630  123.420
+east   55   res_data[34]        output     M4     300.630  123.516
+east   56   res_data[39]        output     M4     300.630  123.612
+east   57   res_data[40]        output     M4     300.630  123.708
+east   58   res_data[42]        output     M4     300.630  123.804
+east   59   res_data[5]         output     M4     300.630  123.900
+east   60   res_data[10]        output     M4     300.630  123.996
+east   61   res_data[21]        output     M4     300.630  124.092
+east   62   res_data[32]        output     M4     300.630  124.188
+east   63   res_data[46]        output     M4     300.630  124.284
+east   64   res_data[15]        output     M4     300.630  124.380
+east   65   res_data[4]         output     M4     300.630  124.476
+east   66   res_data[0]         output     M4     300.630  124.572
+south  1    ring_din            input      M5     10.044   0.042
+south  2    ring_stb_in         input      M5     10.140   0.042
+south  3    scan_in[0]          input      M5     12.252   0.042
+south  4    scan_in[10]         input      M5     12.348   0.042
+south  5    scan_in[11]         input      M5     12.444   0.042
+south  6    scan_in[12]         input      M5     12.540   0.042
+south  7    scan_in[13]         input      M5     12.636   0.042
+south  8    scan_in[14]         input      M5     12.732   0.042
+south  9    scan_in[15]         input      M5     12.828   0.042
+south  10   scan_in[1]          input      M5     12.924   0.042
+south  11   scan_in[2]          input      M5     13.020   0.042
+south  12   scan_in[3]          input      M5     13.116   0.042
+south  13   scan_in[4]          input      M5     13.212   0.042
+south  14   scan_in[5]          input      M5     13.308   0.042
+south  15   scan_in[6]          input      M5     13.404   0.042
+south  16   scan_in[7]          input      M5     13.500   0.042
+south  17   scan_in[8]          input      M5     13.596   0.042
+south  18   scan_in[9]          input      M5     13.692   0.042
+south  19   clk                 input      M5     31.452   0.042
+south  20   dbg_bank[0]         output     M5     148.860  0.042
+south  21   scan_out[5]         output     M5     148.956  0.042
+south  22   scan_out[2]         output     M5     149.052  0.042
+south  23   scan_out[6]         output     M5     149.148  0.042
+south  24   scan_out[4]         output     M5     149.244  0.042
+south  25   scan_out[0]         output     M5     149.340  0.042
+south  26   scan_out[12]        output     M5     149.436  0.042
+south  27   rst_n               input      M5     149.532  0.042
+south  28   ring_clk            input      M5     149.628  0.042
+south  29   dbg_return_bank[3]  output     M5     149.724  0.042
+south  30   scan_out[11]        output     M5     149.820  0.042
+south  31   scan_out[13]        output     M5     149.916  0.042
+south  32   dbg_return          output     M5     150.012  0.042
+south  33   dbg_grant           output     M5     150.108  0.042
+south  34   dbg_bank[2]         output     M5     150.204  0.042
+south  35   scan_out[1]         output     M5     150.300  0.042
+south  36   test_mode           input      M5     150.396  0.042
+south  37   dbg_return_bank[1]  output     M5     150.492  0.042
+south  38   scan_out[15]        output     M5     150.588  0.042
+south  39   scan_out[9]         output     M5     150.684  0.042
+south  40   scan_en             input      M5     150.780  0.042
+south  41   scan_out[3]         output     M5     150.876  0.042
+south  42   scan_out[7]         output     M5     150.972  0.042
+south  43   dbg_bank[1]         output     M5     151.068  0.042
+south  44   dbg_return_bank[0]  output     M5     151.164  0.042
+south  45   dbg_return_bank[2]  output     M5     151.260  0.042
+south  46   scan_out[14]        output     M5     151.356  0.042
+south  47   scan_out[8]         output     M5     151.452  0.042
+south  48   ring_rst_n          input      M5     151.548  0.042
+south  49   dbg_bank[3]         output     M5     151.644  0.042
+south  50   scan_out[10]        output     M5     151.740  0.042
+south  51   ring_stb_out        output     M5     290.556  0.042
+south  52   ring_dout           output     M5     290.652  0.042
+=====  ===  ==================  =========  =====  =======  =======
+
+.. end of pin table

@@ -77,3 +77,20 @@ reason = "in shift mode the resets are held inactive and test_mode bypasses the 
 what = "constant_output"
 names = ["res_data[62]", "res_data[63]"]
 reason = "bits 63:62 of the result word are reserved and always 0 (specification, section Formats, Result word)"
+
+# hand-off views, committed from make views on the final database
+[[rebuilt]]
+committed = "views/cdm.lef"
+built = "build/cdm/views/cdm.lef"
+
+[[rebuilt]]
+committed = "views/cdm_SS.lib"
+built = "build/cdm/views/cdm_SS.lib"
+
+[[rebuilt]]
+committed = "views/cdm_TT.lib"
+built = "build/cdm/views/cdm_TT.lib"
+
+[[rebuilt]]
+committed = "views/cdm_FF.lib"
+built = "build/cdm/views/cdm_FF.lib"
