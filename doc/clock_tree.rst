@@ -99,6 +99,101 @@ Routing of the clock
 Clock nets are routed on M4 to M7 (``set_routing_layers -clock``), where the
 tree's wire estimate was made.
 
+Skew
+====
+
+``report_clock_skew`` gives a single worst figure per clock, so we measure
+the skew between registers with ``scripts/clock_skew.tcl``. It reads a
+database at one corner, with the kit libraries and the functional
+constraints read after ``set ::clock_tree_built 1`` as in the clock tree
+stage, and walks ``clk`` from the port through buffers and inverters. Every
+lane clock gate starts a branch of its own, and every other cell on the
+tree is a sink (a flop, an SRAM clock pin or a lane gate). Each timing
+endpoint captured by ``clk`` forms a pair with every register in its
+fan-in. The skew of a pair is the capture clock arrival minus the launch
+clock arrival, so a positive skew takes hold margin and gives setup margin.
+Both arrivals are late arrivals of the rising edge with the OCV derates
+removed, because the early arrival is smaller by the kit's pin capacitance
+ranges even without derates (by 28 ps at a ``lane[5]`` sink at SS). Path
+exceptions are not applied, and the ring crossings drop out because they
+are launched by ``ring_clk``.
+
+For example, the clock tree database at SS is measured with::
+
+    SKEW_ODB=build/cdm/6_1_cts.odb SKEW_CORNER=SS SKEW_REPORT=build/cdm/reports/skew_SS.rpt \
+      openroad -exit -threads 4 scripts/clock_skew.tcl
+
+On the clock tree database the parasitics are the placement estimate with
+the clock wires sized as M5, as in the clock tree stage. For the final
+database ``SKEW_SPEF`` names the SPEF, with ``%s`` standing for the corner.
+The script stops with a FAIL line when it cannot measure, for example on a
+database without a built tree (a clock net with more than 100 loads).
+``tests/test_clock_skew.sh`` runs both databases at both corners, a missing
+database and a copy of the tree database with its tree taken out, and reads
+the databases from ``SKEW_CTS_ODB``, ``SKEW_FINAL_ODB`` and
+``SKEW_FINAL_SPEF``. A run takes about 80 s on the clock tree database and
+2 minutes on the final one.
+
+Run ``frozen`` gives 549,651 connected pairs on both databases, leaving out
+14,280 registers that feed themselves. The second row leaves out the 72
+pairs that end at a lane gate, which move no percentile by more than
+0.1 ps.
+
+=======================  ============  ============  ============  ============
+skew (ps)                tree, SS      tree, FF      final, SS     final, FF
+=======================  ============  ============  ============  ============
+earliest, all pairs      -245.8        -153.9        -243.1        -154.6
+earliest, registers      -68.7         -61.6         -75.1         -65.9
+1st percentile           -31.1         -30.1         -35.0         -33.9
+5th percentile           -20.4         -18.1         -22.1         -19.6
+median                   1.6           1.7           2.3           1.9
+95th percentile          35.7          29.9          32.3          29.6
+99th percentile          59.5          57.1          57.1          54.7
+latest                   75.3          68.7          80.1          72.7
+=======================  ============  ============  ============  ============
+
+The clock arrives at the sinks as follows, given as spread (earliest to
+latest arrival) in ps. The lane rows hold 2,115 flops each, and the free
+tree holds 8,534 flops and the 24 SRAMs.
+
+=======================  ================  ================  ================  ================
+sinks                    tree, SS          tree, FF          final, SS         final, FF
+=======================  ================  ================  ================  ================
+all registers            93 (409 to 502)   79 (250 to 329)   91 (378 to 468)   77 (233 to 310)
+free tree flops          58 (421 to 478)   50 (260 to 309)   55 (398 to 453)   48 (247 to 296)
+SRAM clock pins          61 (441 to 502)   54 (275 to 329)   49 (420 to 468)   46 (263 to 309)
+``lane[0]``              62 (409 to 471)   55 (250 to 305)   73 (378 to 450)   64 (233 to 297)
+``lane[1]``              26 (426 to 453)   18 (254 to 271)   34 (402 to 436)   31 (241 to 272)
+``lane[2]``              43 (416 to 458)   31 (253 to 284)   45 (392 to 437)   34 (240 to 274)
+``lane[3]``              42 (414 to 456)   37 (253 to 289)   34 (399 to 434)   28 (245 to 273)
+``lane[4]``              37 (428 to 466)   27 (255 to 281)   41 (410 to 451)   32 (246 to 278)
+``lane[5]``              78 (410 to 488)   71 (252 to 323)   83 (380 to 463)   75 (235 to 310)
+lane clock gates         61 (199 to 260)   31 (129 to 160)   69 (176 to 245)   36 (116 to 152)
+=======================  ================  ================  ================  ================
+
+The tree database holds 13,033 hold buffers and the final one 14,079, of
+which 1,046 were added by the repair after the global route.
+
+We leave the skew budget to the owner of the clock tree, but the figures
+show why the tree costs hold buffers. A hold check between two
+registers passes only while the launch path's minimum delay exceeds the
+skew of the pair plus the hold time, the 8 ps uncertainty and the derates
+on the unshared clock paths, and repair adds 15 ps to that. At FF a scan
+flop's clock-to-output delay is 30 to 36 ps on the final database's worst
+hold paths, and a direct connection (a scan hop or a shift stage) has
+little more. Such a pair therefore needs hold buffers as soon as its capture
+clock is more than a few picoseconds late, and 5% of all pairs at FF are
+more than 30 ps late. Two of the three worst hold paths at FF on the final
+database are scan hops from ``lane[5]`` to ``lane[0]`` (pairs up to +48 ps
+at FF), with four hold buffers each. The latest pairs of all lie within
+``lane[5]``, from its input registers to its profile registers (+80 ps at
+SS). The lane gates are clocked 100 to 250 ps ahead of the registers, as
+described under Building the tree.
+
+TT was not measured. The SS and FF SPEF files of run ``frozen`` hold the
+same extraction, so the final figures differ between corners by the cell
+libraries only.
+
 Open points
 ===========
 
