@@ -107,19 +107,75 @@ Power grid
 layer  width (um)  pitch     role
 =====  ==========  ========  ===============================================
 M1     0.018       0.54      cell rails
-M2     0.018       0.54      cell rails
+M2     0.018       0.54      cell rails, joined to M1 by one via a rail pitch
 M5     0.12        5.4       straps over the core and over every SRAM
 M6     0.288       5.4       straps
 M7     0.544       21.6      straps
-M8     1.6         21.6      straps
-M9     1.6         21.6      straps and the VDD and VSS block pins
+M8     1.8         10.8      straps
+M9     1.8         10.8      straps and the VDD and VSS block pins
 =====  ==========  ========  ===============================================
 
-The SRAM supply pins are M4 bars across the macro, which the M5 straps of the
-SRAM grid pick up. The V6 and V8 arrays get an explicit cut pitch (0.078 and
-0.114 um), because pdngen's default arrays break the deck's cut spacing. The
-platform gives M8 and M9 no resistance, so every timing stage sets them to the
-extraction rules' values before any parasitic estimate.
+Each row of the table holds one VDD and one VSS strap a pitch. On M8 and M9
+the first VSS strap is centred 2.9 um into the core and its VDD strap 5.4 um
+further, so that every 20 um bump pad of the integration notes covers two
+straps of its own net (only one at the west edge). The SRAM supply pins are
+M4 bars across the macro, which the M5 straps of the SRAM grid pick up. The
+V6 and V8 arrays get an explicit cut pitch (0.078 and 0.114 um), because
+pdngen's default arrays break the deck's cut spacing. The platform gives M8
+and M9 no resistance, so every timing stage sets them to the extraction
+rules' values before any parasitic estimate.
+
+Drop budget
+-----------
+
+The static drop must stay within 3% of 0.7 V, 21 mV, on each net. We size
+the grid level by level with ``scripts/ir_levels.py``, which runs OpenROAD's
+``analyze_power_grid`` on a database with the same cell power and feed
+points as the sign-off run, and then again with the levels above a given
+one made ideal. The drop that disappears when a level is made ideal is that
+level's share. Resistances are the platform's (ohms a square at minimum
+width, ohms a cut), with M8 and M9 taken as M7: M1 1.27, M2 0.83, M5 0.46,
+M6 0.38, M7 to M9 0.40 ohm a square, V1 to V3 17.2, V4 and V5 11.8, V6 and
+V7 8.2, V8 6.3 ohm a cut.
+
+At the sign-off power of run ``frozen`` (134.9 mW, 193 mA in each net, 9.2 mA
+a bump) the first grid, with single M8 and M9 straps of 1.6 um every 21.6 um
+and each bump feeding its strap at one point, gave:
+
+===================================  ===========  ==================
+level                                frozen grid  budget of the new
+===================================  ===========  ==================
+M8, M9, their vias and the feed      8.51%        1.5%
+M7 and V6                            0.17%        0.3%
+M5, M6 and V5                        0.06%        0.1%
+vias and stubs from M2 to M5         0.10%        0.2%
+M1 and M2 rails and V1               0.66%        0.9%
+total                                9.50%        3.0%
+===================================  ===========  ==================
+
+Nearly all of the drop was in M9 around the feed points. With 9.2 mA
+entering a 1.6 um strap of 0.25 ohm/um at a single 1.6 um square, cells
+next to a bump already saw 7%. Feeding the same grid along the part of the
+strap that a 20 um pad covers brought VDD to 2.57%, and M8 and M9 straps of
+2.5 times the conductance then to 1.61% (both by the same analysis on the
+final database of run ``frozen``). M8 and M9 may be at most 2 um wide in this
+kit, so the new grid doubles the straps instead, 1.8 um every 10.8 um (2.25
+times the conductance), and the pads now cover two straps of their net.
+The levels below M7 keep their sizes, with the budgets above leaving room
+for growth in power. The rails are the next largest part. Their drop is set
+by the 0.018 um M1 and M2 rails between M5 straps 5.4 um apart, and they
+cost no routing track.
+
+The M1 to M2 vias stand one a rail pitch (0.54 um) along each rail. pdngen's
+default array put a via every 0.036 um, 4.8 million cuts in all, which the
+detailed router loads as fixed shapes. With those arrays removed, its memory
+at 20% of the first iteration on the global-route database of run
+``frozen`` fell from 31.1 to 19.9 GB. One cut a rail pitch carries about
+1.6 uA, which adds no measurable drop.
+
+M8 and M9 carry no signals, so the denser top straps cost no routing. The
+routing cost of the grid below them is unchanged, and is judged from the
+global route's usage on M2 to M7 in the run record.
 
 Clocking
 ========
