@@ -51,10 +51,40 @@ SRAM clock pins
 Left on ``clk``, the SRAMs would get a macro tree of their own, which the
 tree builder clocks far earlier than the registers around them. That costs
 hold buffers on every SRAM input and setup on every SRAM output. The script
-therefore cuts the 24 SRAM clock pins off before the tree is built, and
-afterwards connects each one to the leaf net of the ungated tree whose
-driver is nearest to its pin. A bank SRAM then shares a leaf with registers
-next to its pins, in its pair channel or its column.
+therefore cuts the 24 SRAM clock pins off before the tree is built. Once it
+stands, each SRAM gets a leaf buffer of its own (BUFx6f) at its clock pin,
+fed from the net above the register leaf whose driver is nearest to the
+pin. The SRAM then sits at the same depth as the registers next to its
+pins, and its 25 fF pin and the wire to it stay off their leaf. In run
+``frozen`` the SRAMs hung on register leaves instead, and those leaves had
+the worst clock slews of the block (up to 108 ps at TT).
+
+Slow leaves
+-----------
+
+The tree builder sizes leaves by load and diameter only, and a few leaves
+came out long and slow, mostly in the 89-register ``ring_clk`` tree, whose
+leaves are not clustered (20 sinks over 86 um in run ``frozen``). After
+the SRAMs are hung, every leaf net whose worst sink slew at SS (placement
+estimate, clock wires as M5) is above 55 ps is cut in two along its longer
+side, and the half farther from its driver gets a buffer of its own, of the
+same size, on the same parent net. This repeats up to four times. On the
+clock tree database of run ``frozen`` the estimate read 50 ps where the
+sign-off read 35 ps at TT, and 150 ps where it read 105 ps, so 55 ps at SS
+keeps the signed-off slews near 40 ps against the limit of 60 ps at TT.
+
+Scan order
+----------
+
+The scan stage stitches the chains by location before the tree exists, so
+about 8,000 neighbours in a chain sat on different leaves, often in
+different lane branches, and each such hop needed hold buffers. After the
+tree, ``flow/scan_order.tcl`` restitches every chain over the same flops and
+ports: it visits the leaves in nearest-neighbour order from the chain's
+scan input and the flops of one leaf in a row. No chain ends on a
+synchronizer's first stage, and buffers that repair had put on the old hops
+are removed. On the clock tree database of run ``frozen`` this cut the hops
+between leaves from 7,985 to 1,533.
 
 After the tree
 ==============
@@ -205,10 +235,5 @@ the rest.
   buffers and missed setup at SS by up to 155 ps, in the 500 ps that the
   early gate clock leaves it. A registered copy of the reset term next to
   each gate would shorten it.
-* Scan chains are cut into vertical strips before the tree exists, so a
-  chain hops between leaf buffers and between lane branches. About two
-  thirds of the hold endpoints at the clock tree stage were scan inputs.
-  Stitching each chain along the leaves of one branch after the tree would
-  remove most of those hold buffers.
 * The clock-pin slew at the typical corner and the skew of the port
   registers are judged by sign-off only on the final layout.
