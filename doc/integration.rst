@@ -81,10 +81,10 @@ with short wires.
 Supply bumps
 ============
 
-The block's supply pins are its M9 straps, 1.6 um wide and vertical, with one
-VSS and one VDD strap 3.2 um apart (centre to centre) in every 21.6 um. At the
-present outline there are 14 VSS and 14 VDD straps, the first pair centred at
-x = 6.16 um (VSS) and 9.36 um (VDD), each running from y = 2.151 to
+The block's supply pins are its M9 straps, 1.8 um wide and vertical, with one
+VSS and one VDD strap 5.4 um apart (centre to centre) in every 10.8 um. At the
+present outline there are 28 VSS and 27 VDD straps, the first pair centred at
+x = 5.06 um (VSS) and 10.46 um (VDD), each running from y = 2.151 to
 239.229 um. The grid below them is
 described in the floorplan and clocking notes, section Power grid.
 
@@ -96,11 +96,11 @@ in a checkerboard and a round pad of 20 um. A C4 array at 150 to 200 um
 would leave one or two bumps of each net over a block of 0.07 mm2, and the
 thin M8 and M9 straps alone would then drop tens of percent of the supply.
 Micro-bumps are usually placed at 40 to 55 um. Within that range 43.2 um is
-exactly twice the strap pitch, so every bump column falls midway between a
-VSS strap and a VDD strap and each bump lies 1.6 um from the centre of its
-own net's strap. A pitch of 40 or 50 um would drift across the straps, and
-some bumps would then stand up to 10.8 um from the centre of their strap,
-which would only just reach under a 20 um pad.
+exactly four strap pitches, so every bump sees the same straps: a bump
+column falls midway between a VSS strap and a VDD strap, 2.7 um from each,
+and the pad reaches a second strap of each net 8.1 um from its centre. A
+pitch of 40 or 50 um would drift across the straps, and some pads would
+then cover only one strap of their net.
 
 The checkerboard puts the nearest bump of the same net 61 um away on the
 diagonal and gives each bump 2 x 43.2 x 43.2 = 3,732 um2 of the block to
@@ -372,20 +372,25 @@ Static drop
 Feed points
 -----------
 
-Each bump feeds the M9 strap of its own net under it at one point, the point
-of the strap's centre line nearest to the bump's centre. This is pessimistic,
-because a real pad touches its strap along about 20 um. The feed points are
-written by ``scripts/feed_points.py``, which reads the die, the core and the
-M9 straps of ``VDD`` and ``VSS`` from a database (or a DEF), lays the bump
-grid on the die as above and prints the ``[power]`` table of the sign-off
-configuration with ``sources.VDD`` and ``sources.VSS``:
+A pad touches every M9 strap of its own net that runs under it, along the
+part of the strap that it covers. The feed points model exactly that: points
+on the strap's centre line, one strap width apart, each standing for a
+square of the strap's width that lies wholly inside the round pad. A pad
+centred 2.7 um from a strap covers 16.2 um of it (9 points), and one 8.1 um
+away covers 7.2 um (4 points). Nothing of the strap outside the pad is fed,
+and the resistance of the bump and the pad themselves is outside the
+block's analysis. The feed points are written by ``scripts/feed_points.py``,
+which reads the die, the core and the M9 straps of ``VDD`` and ``VSS`` from
+a database (or a DEF), lays the bump grid on the die as above and prints the
+``[power]`` table of the sign-off configuration with ``sources.VDD`` and
+``sources.VSS``:
 
 .. code-block:: sh
 
    python3 scripts/feed_points.py build/cdm/6_final.odb -o signoff/cdm_power.toml
 
 It stops with an error, and writes nothing, when a bump has no strap of its
-net within its pad, when a net gets no bump at the pitch, when a net has no
+net under its pad, when a net gets no bump at the pitch, when a net has no
 M9 strap, when a point is not on its strap, or when the layout cannot be read.
 ``--pitch``, ``--pad``, ``--origin`` and ``--first-net`` give another grid,
 for example ``--first-net VSS`` for a swapped copy. ``tests/test_feed_points.py``

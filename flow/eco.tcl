@@ -56,6 +56,12 @@ foreach net [$block getNets] {
 }
 
 # repair
+# The incremental route needs the global route's layers and adjustments.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Repair leaves a constant net alone, so the case analysis on the test pins
 # is lifted while it runs, as in the earlier stages.
 remove_fillers
