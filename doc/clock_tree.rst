@@ -102,12 +102,30 @@ setup      SS        capped at 1,000 iterations, with no margin
 hold       SS, FF    buffering, with a margin of 15 ps
 =========  ========  ================================================
 
-Setup repair is capped because the RTL still misses the slow corner by a
-few hundred picoseconds, and an open-ended repair at that distance runs for
-hours on a netlist that will be replaced. The cap should go once the
-placement is within about 50 ps of the period. The SLVT share of the
+Setup repair is capped at 1,000 iterations so that a netlist far from
+closure cannot run for hours. The frozen RTL reaches the period at
+placement (-2.8 ps), so the cap is not reached. The SLVT share of the
 standard cells must stay at or below 32% after repair, and the script stops
 if it does not.
+
+Margins
+-------
+
+=========================  ======  =======  ==================================
+stage                      setup   hold     parasitics
+=========================  ======  =======  ==================================
+clock tree                 0 ps    15 ps    placement estimate
+global route               0 ps    15 ps    global routes
+ECO on the routed layout   10 ps   10 ps    extracted, as the sign-off reads
+=========================  ======  =======  ==================================
+
+The hold margin before routing covers the change from estimated to
+extracted parasitics, which moved single hold endpoints by up to 15 ps in
+run ``frozen``. The ECO stage works on the same extraction as the sign-off
+run, so its margins only cover its own rerouting of the nets it touches
+(a few picoseconds) and the difference between detailed routes of two
+runs. Run ``frozen`` ended at +0.2 ps of setup and -0.12 ps of hold without
+this stage, which is the case that the margins guard against.
 
 The fakeram views are typical only, so an SRAM's hold requirement (about
 50 ps) is the same at both corners while the data arrives faster at FF. The
@@ -204,8 +222,7 @@ lane clock gates         61 (199 to 260)   31 (129 to 160)   69 (176 to 245)   3
 The tree database holds 13,033 hold buffers and the final one 14,079, of
 which 1,046 were added by the repair after the global route.
 
-We leave the skew budget to the owner of the clock tree, but the figures
-show why the tree costs hold buffers. A hold check between two
+The figures show why the tree costs hold buffers. A hold check between two
 registers passes only while the launch path's minimum delay exceeds the
 skew of the pair plus the hold time, the 8 ps uncertainty and the derates
 on the unshared clock paths, and repair adds 15 ps to that. At FF a scan
@@ -219,6 +236,32 @@ at FF), with four hold buffers each. The latest pairs of all lie within
 ``lane[5]``, from its input registers to its profile registers (+80 ps at
 SS). The lane gates are clocked 100 to 250 ps ahead of the registers, as
 described under Building the tree.
+
+Skew budget
+-----------
+
+A pair whose capture clock is late by more than the launch path's minimum
+delay less the hold time, the 8 ps uncertainty and the 15 ps repair margin
+needs hold buffers, about one per 15 ps at FF. A pair whose capture clock is
+early loses that skew from its setup time, against about 820 ps of usable
+cycle. We therefore hold the tree to these figures, at SS on the clock tree
+database:
+
+==========================================  ==========  ============================
+figure                                      budget      reason
+==========================================  ==========  ============================
+arrival spread over all registers           80 ps       under 10% of the cycle
+pairs, 1st and 99th percentile              -35, +60 ps about 5,500 pairs need hold
+                                                        work, most behind logic
+SRAM clock pins against the free flops      40 ps       SRAM inputs need no buffers
+scan hops between clock leaves              2,000       one hop a leaf at most
+==========================================  ==========  ============================
+
+The closure run (run record "Closure run") measured 78.4 ps of spread,
+-31.3 and +59.2 ps at the 1st and 99th percentile, 39.2 ps over the SRAM
+pins and 1,926 hops between leaves on its clock tree database, with 6,268
+hold buffers against 13,033 in run ``frozen``. The widest branch is still
+``lane[5]`` (77.4 ps), whose registers spread over the east half of the ring.
 
 TT was not measured. The SS and FF SPEF files of run ``frozen`` hold the
 same extraction, so the final figures differ between corners by the cell

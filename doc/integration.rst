@@ -403,37 +403,37 @@ within 3% of the supply. Without the table a net would be fed over all its
 block pins, every strap along its whole length, which reads far lower than
 bumps can deliver.
 
-Estimate
---------
+Power
+-----
 
-The estimate below is by hand, from the cell counts of the scan-stitched
-placement and typical ASAP7 figures at 0.7 V. It is not a measurement.
+The sign-off run measures the block's power on the ``workload`` run of the
+testbench at 888.9 ps, at the typical corner with extracted parasitics, and
+adds the SRAM powers that the specification assumes for the drop (1.2 mW
+for each 256 x 64 SRAM and 2.0 mW for each 256 x 128 or 64 x 256 one).
+Run ``frozen`` measured 134.9 mW, split as follows (the sign-off's groups,
+and the cell power table of its power check):
 
-===============  ========================================================  ==========
-part             basis                                                     power
-===============  ========================================================  ==========
-clock            20,300 flops x 1.6 fJ a cycle (0.8 fJ at the flop's       37 mW
-                 clock pin, as much again in the tree) x 1.125 GHz
-logic            134,000 other cells x 15% toggles a cycle x 0.7 fJ a      16 mW
-                 toggle x 1.125 GHz
-leakage          mostly RVT cells at the typical corner                    under 1 mW
-SRAMs            20 x 1.2 mW, 2 x 2.0 mW and 2 x 2.0 mW                    32 mW
-total                                                                      about 86 mW
-===============  ========================================================  ==========
+=====================  ========  ===================================================
+part                   power     note
+=====================  ========  ===================================================
+SRAMs, Liberty         75.8 mW   3.03 mW of clock-pin energy each, every cycle
+SRAMs, specification   32.0 mW   the assumed SRAM powers, added on top
+sequential             14.2 mW   21,300 flops
+clock tree             10.9 mW   clock buffers and the lane clock gates
+combinational           2.0 mW   logic and repair buffers, hold buffers 0.1 mW
+total                  134.9 mW  leakage 3.3 mW of it
+=====================  ========  ===================================================
 
-We round this up to 100 mW, which is 1.5 W/mm2 over the die and 143 mA in
-each net, or 6.8 mA a bump. One net's M8 and M9 straps (1.6 um every 21.6 um,
-about 0.35 ohm a square) act as a sheet of about 4.7 ohm a square in each
-direction, and the M5 to M7 straps in parallel bring it to about 3 ohm a
-square. A bump that feeds a sheet of resistance R from a point of radius r,
-with its neighbours a apart, drops about I x R x ln(a/r) / (2 pi) to the edge of
-its share. With I = 6.8 mA, R = 3 ohm, a = 61 um and r = 1.6 um (the strap
-width) that is about 12 mV, or 1.7% of 0.7 V. The cell rails and vias below
-M5 add a few tenths of a percent, which leaves about 1% of margin.
-
-Coarser pitches that keep the alignment do not fit. At 64.8 um each bump
-feeds 2.25 times the current and the same sum gives about 4.2%, and at
-86.4 um about 8%. The measured drop comes from the sign-off run.
+The hand estimate that stood here gave 86 mW. It took the SRAMs at the
+specification's 32 mW and the flops and logic at 53 mW. The kit's SRAM views
+are stubs that charge 1.345 pJ on each clock edge whether or not the SRAM is
+enabled, and the workload enables a bank SRAM in about 5% of the cycles.
+So 76 mW of the total rest on that flat clock energy, while the flops and
+logic take 27 mW, half the estimate. Hold buffers cost 0.1 mW, so fewer
+of them change neither power nor drop. Gating each SRAM's clock with its
+enable would remove most of the 76 mW in a real memory, but the RTL is
+frozen and that change is not made. We take 135 mW a copy, 1.08 W for eight
+copies, until the closure run's figure replaces it.
 
 Figures of one copy
 -------------------
