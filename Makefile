@@ -62,7 +62,7 @@ ROUTE_SETTINGS := $(SETTINGS) flow/settings_route.tcl
 CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/netlist.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/5_scan.odb $(LOGS)/check_scan.ok
 GROUTE_INPUTS := flow/route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_1_cts.odb
 DROUTE_INPUTS := flow/detail.tcl $(ROUTE_SETTINGS) $(BUILD)/6_2_grt.odb
-ECO_INPUTS := flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_3_route.odb
+ECO_INPUTS := flow/eco.tcl flow/clock_leaves.tcl flow/netlist.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_3_route.odb
 FINISH_INPUTS := flow/finish.tcl $(ROUTE_SETTINGS) $(BUILD)/6_4_eco.odb
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE ; @$(STAMP)

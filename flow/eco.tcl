@@ -55,6 +55,32 @@ foreach net [$block getNets] {
   }
 }
 
+# clock leaves
+# Leaves were split on placement estimates at the tree. On the extracted
+# routes a leaf can still come out slow (the ring clock's long leaves), so
+# any leaf over the target at SS is split once more here. The target leaves
+# the signed-off slew at TT below its limit of 60 ps.
+set clock_slew_target 50
+source [file join [file dirname [file normalize [info script]]] netlist.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+set slow {}
+foreach sta_net [get_nets -of_objects [all_registers -clock_pins]] {
+  set net [sta::sta_to_db_net $sta_net]
+  if {[info exists seen($net)]} {
+    continue
+  }
+  set seen($net) 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set slew [leaf_slew $net]
+  if {$slew > $clock_slew_target} {
+    lappend slow $net
+    puts [format "slow clock leaf %s: %.1f ps" [$net getName] $slew]
+  }
+}
+
 # repair
 # The incremental route needs the global route's layers and adjustments.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -66,6 +92,9 @@ foreach {layer adjustment} $layer_adjustments {
 # is lifted while it runs, as in the earlier stages.
 remove_fillers
 global_route -start_incremental
+foreach net $slow {
+  split_leaf $net clkbuf_eco_[$net getId]
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 read_strict_sdc $root/constraints/cdm_func.sdc

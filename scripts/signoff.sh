@@ -33,5 +33,7 @@ step floorplan env CHECK_SETTINGS=flow/settings.tcl CHECK_ODB="$build/2_floorpla
 step final env CHECK_SETTINGS=flow/settings.tcl CHECK_ODB="$build/6_final.odb" CHECK_LEVEL=final \
   openroad -exit -no_splash scripts/check_floorplan.tcl
 
+step copies env CHECK_VIEWS="$build/views" openroad -exit -no_splash scripts/check_copies.tcl
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
