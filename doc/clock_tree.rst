@@ -72,6 +72,8 @@ same size, on the same parent net. This repeats up to four times. On the
 clock tree database of run ``frozen`` the estimate read 50 ps where the
 sign-off read 35 ps at TT, and 150 ps where it read 105 ps, so 55 ps at SS
 keeps the signed-off slews near 40 ps against the limit of 60 ps at TT.
+The ECO stage repeats the split on the extracted routes with a target of
+50 ps at SS, for leaves that the routes made slower than the estimate.
 
 Scan order
 ----------

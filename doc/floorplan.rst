@@ -264,7 +264,18 @@ target          script                  work                                    
 ``place``       ``flow/place.tcl``      port buffers, timing-driven global      ``4_1_global.odb``,
                                         placement, repair, legalization         ``4_place.odb``
 ``scan``        ``flow/scan.tcl``       scan flops, enable tree, 16 chains      ``5_scan.odb``, ``5_scan.v``
+``cts``         ``flow/cts.tcl``        clock tree, SRAM leaves, leaf split,    ``6_1_cts.odb``
+                                        scan order by leaf, setup and hold
+``groute``      ``flow/route.tcl``      global route, repair on the routes      ``6_2_grt.odb``
+``droute``      ``flow/detail.tcl``     detailed route, fill                    ``6_3_route.odb``
+``eco``         ``flow/eco.tcl``        extraction, leaf split, slew, setup     ``6_4_eco.odb``
+                                        and hold repair, incremental route
+``finish``      ``flow/finish.tcl``     final database, netlist, GDS            ``6_final.odb``, ``6_final.gds``
 ==============  ======================  ======================================  =================================
+
+A stage reruns when the checksums of its inputs change (``build/cdm/stamps``),
+not their dates, so a build folder brought back under a fresh checkout is
+reused as far as its inputs are unchanged.
 
 Synthesis maps for delay at the core period, with no adder map and no early
 ABC pass, over LVT, RVT and SLVT cells. LVT is named first, so it gives the
