@@ -119,7 +119,7 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# rip-up
+# changes
 set changed_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
     incr changed_count
   }
 }
-set ripped 0
+set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -143,12 +143,21 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$dirty && [$net getWire] ne "NULL"} {
+  incr touched $dirty
+}
+puts "ECO: $changed_count cells new, moved or resized, $touched nets touched"
+
+# rip-up
+# The detailed router routes every net that has guides again, and a wire
+# left in place then collides with its own new route (5.5 million markers
+# in the first iteration of the closure run's first ECO, which then
+# crashed). So every signal wire is removed and the block is routed again
+# on the guides of the incremental global route.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr ripped
   }
 }
-puts "ECO: $changed_count cells new, moved or resized, $ripped nets ripped up"
 
 # route
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
