@@ -12,8 +12,7 @@ every copy the conditions below.
 The top level places the block from its hand-off views alone, which
 ``make views`` writes into the build folder's ``views/`` from the final
 database. Unless a figure says otherwise, the figures in these notes come
-from the final database of run ``frozen`` (die 300.672 x 241.38 um) and will
-be read again from the closed database.
+from the final database of the closure run (die 300.672 x 241.38 um).
 
 ===================  ============================================================
 file                 content
@@ -34,7 +33,7 @@ file                 content
 ``pin_timing.rst``   the comparison of section Timing model
 ===================  ============================================================
 
-On the frozen database the two ways of extraction gave the same file apart
+On the database of run ``frozen`` the two ways of extraction gave the same file apart
 from its date line. The LEF and the three Liberty files are also committed
 under ``views/``, and the sign-off run compares them with the ones just
 built (check ``rebuilt``). ``make signoff`` builds the views first. The
@@ -241,18 +240,18 @@ that overlap.
 
    make check-copies test-check-copies
 
-On the views of the frozen database every check passed. The worst hops
-were these (slack in ps, from the check's log):
+On the views of the closure run every check passed. The worst hops were
+these (slack in ps, from the check's log):
 
 =============  ===========  =============  ============  ============
 hop            length (um)  setup at SS    hold at SS    hold at FF
 =============  ===========  =============  ============  ============
-within a row   83           9,008.5        440.5         268.4
-copy 3 to 4    1,634        7,394.5        1,986.1       1,334.7
+within a row   83           8,997.1        406.5         242.6
+copy 3 to 4    1,634        7,383.0        1,952.1       1,307.5
 =============  ===========  =============  ============  ============
 
 The clock ports of the copies are ideal and balanced in this check, so the
-hold slack of a hop within a row (268 ps at FF) is the skew of ``ring_clk``
+hold slack of a hop within a row (243 ps at FF) is the skew of ``ring_clk``
 that the top level may leave between neighbouring copies, late at the
 receiving copy. Setup leaves most of the 10 ns period to the wire.
 
@@ -297,58 +296,58 @@ output they are the latest and earliest time at which it switches. The model
 side times the model alone in a wrapper with ``cdm_func.sdc``.
 
 The table is written by ``make views`` as ``pin_timing.rst`` and copied
-here from the views of the frozen database.
+here from the views of the closure run.
 
 ============  =========  ======  ==========================  ==========================
 interface     kind       corner  database (late, early)      model (late, early)
 ============  =========  ======  ==========================  ==========================
-pix_in        input      SS      963.6, 292.2                986.8, 261.8
-pix_in        input      TT      974.8, 241.8                991.5, 219.6
-pix_in        input      FF      977.3, 216.6                991.5, 198.7
-site_in       input      SS      947.6, 260.3                977.3, 222.6
-site_in       input      TT      969.5, 224.0                991.5, 196.9
-site_in       input      FF      976.7, 207.0                992.5, 186.3
-res_ready     input      SS      891.5, 280.3                922.1, 250.1
-res_ready     input      TT      908.9, 228.2                931.6, 205.9
-res_ready     input      FF      912.5, 201.2                931.0, 183.4
-ring_in       input      SS      9525.3, -12.2               9544.0, -31.9
-ring_in       input      TT      9592.6, -3.5                9606.9, -18.8
-ring_in       input      FF      9621.0, 5.1                 9633.6, -7.7
-scan_in       input      SS      961.2, 333.9                986.0, 306.4
-scan_in       input      TT      935.6, 257.2                955.4, 235.1
-scan_in       input      FF      921.7, 214.4                938.2, 196.1
-scan_in15     input      SS      9702.0, 91.5                9715.2, 71.4
-scan_in15     input      TT      9715.2, 83.2                9726.2, 67.5
-scan_in15     input      FF      9723.0, 81.0                9732.8, 67.8
-pix_ready     output     SS      590.9, 500.4                604.3, 533.6
-pix_ready     output     TT      440.0, 378.5                448.7, 401.2
-pix_ready     output     FF      355.5, 309.4                361.6, 326.3
-site_ready    output     SS      571.0, 487.8                585.2, 523.9
-site_ready    output     TT      433.6, 372.8                442.9, 398.8
-site_ready    output     FF      356.6, 308.4                363.1, 328.3
-res_out       output     SS      597.2, 458.4                611.0, 491.9
-res_out       output     TT      448.1, 346.2                457.1, 369.7
-res_out       output     FF      363.9, 282.3                370.4, 299.8
-dbg_out       output     SS      585.3, 466.2                598.8, 497.2
-dbg_out       output     TT      438.8, 354.6                447.6, 376.7
-dbg_out       output     FF      357.5, 291.5                363.6, 308.7
-ring_out      output     SS      507.5, 324.8                510.2, 341.9
-ring_out      output     TT      381.9, 252.7                383.7, 265.2
-ring_out      output     FF      308.3, 208.9                309.6, 218.6
-scan_out      output     SS      712.5, 455.3                725.5, 490.8
-scan_out      output     TT      534.8, 340.0                544.1, 364.2
-scan_out      output     FF      434.1, 275.1                441.0, 293.2
-scan_out15    output     SS      451.6, 384.1                468.9, 405.0
-scan_out15    output     TT      326.6, 289.9                337.7, 304.7
-scan_out15    output     FF      263.7, 229.0                271.5, 240.1
+pix_in        input      SS      962.5, 289.3                986.3, 256.8
+pix_in        input      TT      973.9, 239.8                990.9, 216.3
+pix_in        input      FF      973.4, 212.0                986.2, 193.3
+site_in       input      SS      923.5, 254.3                951.2, 217.7
+site_in       input      TT      952.9, 222.0                973.6, 195.4
+site_in       input      FF      965.5, 204.4                982.4, 183.3
+res_ready     input      SS      914.2, 294.1                942.7, 264.9
+res_ready     input      TT      921.2, 236.9                942.6, 215.3
+res_ready     input      FF      920.9, 206.8                938.4, 189.5
+ring_in       input      SS      9494.1, 18.8                9511.5, -0.6
+ring_in       input      TT      9561.0, 21.5                9574.7, 6.5
+ring_in       input      FF      9594.9, 28.3                9606.3, 15.7
+scan_in       input      SS      970.3, 339.8                994.4, 313.5
+scan_in       input      TT      953.9, 258.6                973.3, 238.4
+scan_in       input      FF      940.8, 221.4                957.2, 205.0
+scan_in15     input      SS      9671.5, 60.8                9687.6, 39.2
+scan_in15     input      TT      9693.1, 63.8                9706.2, 46.9
+scan_in15     input      FF      9707.5, 68.6                9718.8, 54.4
+pix_ready     output     SS      588.7, 498.6                602.1, 531.6
+pix_ready     output     TT      438.7, 377.2                447.4, 400.2
+pix_ready     output     FF      354.6, 308.6                360.8, 325.5
+site_ready    output     SS      562.3, 479.5                576.5, 515.8
+site_ready    output     TT      427.6, 367.2                436.9, 393.6
+site_ready    output     FF      352.3, 304.1                358.6, 324.4
+res_out       output     SS      571.6, 452.0                585.3, 485.3
+res_out       output     TT      430.8, 340.8                439.8, 364.2
+res_out       output     FF      352.3, 277.4                358.6, 294.7
+dbg_out       output     SS      606.1, 465.4                619.6, 496.5
+dbg_out       output     TT      453.1, 354.2                461.8, 376.6
+dbg_out       output     FF      367.9, 291.4                374.1, 308.5
+ring_out      output     SS      485.2, 322.7                487.9, 339.2
+ring_out      output     TT      360.2, 250.6                362.0, 263.1
+ring_out      output     FF      287.9, 206.9                289.2, 216.5
+scan_out      output     SS      751.4, 466.5                764.4, 503.9
+scan_out      output     TT      570.3, 349.0                579.6, 374.6
+scan_out      output     FF      465.7, 282.6                472.6, 301.8
+scan_out15    output     SS      372.6, 326.2                387.4, 348.1
+scan_out15    output     TT      281.1, 246.5                290.4, 262.4
+scan_out15    output     FF      229.2, 200.5                235.8, 212.7
 ============  =========  ======  ==========================  ==========================
 
-The models differ from the database by up to 38 ps, and not always on the
-safe side. For inputs they allow the data up to 31 ps later (``res_ready``
-at SS) and up to 38 ps earlier (``site_in`` at SS) than the database, and
-outputs switch up to 36 ps later at their earliest (``scan_out`` at SS),
+The models differ from the database by up to 37 ps, and not always on the
+safe side. For inputs they allow the data up to 29 ps later (``res_ready``
+at SS) and up to 37 ps earlier (``site_in`` at SS) than the database, and
+outputs switch up to 37 ps later at their earliest (``scan_out`` at SS),
 which flatters the top level's hold. Only the latest output times are
-pessimistic, by up to 17 ps. The size of the gaps follows the 5% cell and
+pessimistic, by up to 15 ps. The size of the gaps follows the 5% cell and
 net derates of the block's constraints, which the models leave out. Until
 that is settled the top level should time its paths to and from the block
 with a hold margin of 40 ps and a setup margin of 35 ps at the pins.
@@ -362,8 +361,8 @@ then reads 154 ps at SS in place of 604 ps).
 ``cdm_func.sdc`` and ``cdm_shift.sdc`` set the clocks propagated. They send
 every port budget from a virtual clock (``clk_registers``,
 ``ring_clk_registers``) whose latency is the block's mean clock arrival at
-its registers, from 247.3 ps (FF) to 389.3 ps (SS) on ``clk`` and from
-107.5 ps to 148.9 ps on ``ring_clk``. The budgets thus count from the same
+its registers, from 246.7 ps (FF) to 388.9 ps (SS) on ``clk`` and from
+107.8 ps to 151.6 ps on ``ring_clk``. The budgets thus count from the same
 point as in the block's own constraints.
 
 Static drop

@@ -14,3 +14,8 @@ frozen,global route,-64.6,-4394,-28.2,0,,42553,163663,0.61,first route; about 70
 frozen,global route,-1.8,-2,14.6,0,,42647,164818,0.61,repair on the global routes
 frozen,detailed route,,,,0,0,,164818,0.61,no router violation after 5 iterations; peak memory 47.7 GB
 frozen,sign-off,0.2,,-0.1,0,0,22340,164818,0.61,whole run both modes: fails ir (9.5%), hold 0.12 ps, 5 slew pins, 42 clock slew pins
+closure,place,-2.8,-3,6.4,,0,39503,147992,0.56,new grid above M2; placement as in run frozen
+closure,scan,-74.3,-3363,,,0,41171,,0.59,scan as in run frozen
+closure,clock tree,0.0,0,15.0,,0,42065,156916,0.60,SRAM leaves and leaf split; scan restitched by leaf; 4346 hold buffers (9602 in run frozen)
+closure,global route,-0.95,-1.5,7.0,0,,42117,157444,0.60,repair on the global routes; first route -45.5 ps and hold -8.1 ps
+closure,detailed route,,,,0,0,,,0.60,no router violation after 8 iterations (46,548 after the first) in 59 min on 12 threads; peak memory 38.5 GB (47.7 GB in run frozen)

@@ -1,0 +1,139 @@
+===================================================
+Closure run: power grid, clock tree, scan order, ECO
+===================================================
+
+This run takes the frozen RTL (commit 8071f69) from the power grid stage to
+the sign-off with the fixes that the whole sign-off run of run ``frozen``
+asked for. Synthesis and the floorplan were reused from run ``frozen``, whose
+inputs had not changed (the content stamps of ``make`` showed it). The run
+is ``make finish`` followed by ``make views`` and ``make signoff``, on 8
+threads a stage and 12 for the two detailed routes.
+
+What changed
+============
+
+* Power grid. The per-level study of run ``frozen`` (floorplan notes,
+  section Power grid) put 8.5 of its 9.5% drop in M9 and the single feed
+  points. M8 and M9 now carry 1.8 um straps every 10.8 um, two of each net
+  under every pad, and each pad feeds its straps along the length it
+  covers. The M1 to M2 vias stand one a rail pitch instead of a full array.
+* Clock tree. Each SRAM gets a leaf buffer of its own, leaves whose slew
+  estimate at SS is over 55 ps are split, and the scan chains are
+  restitched by clock leaf before the hold repair.
+* ECO stage. ``flow/eco.tcl`` extracts the routed layout, repairs slew,
+  setup (10 ps margin) and hold (10 ps) at SS and FF, and reroutes the
+  touched nets.
+* The route stage's congestion summary now describes the routes that it
+  saves, and ``make`` decides by content.
+
+Placement and clock tree
+========================
+
+Placement came out as in run ``frozen`` (-2.84 ps, 147,992 cells, 56%),
+since only the grid above M2 changed. The grid judged on the placed
+database (``scripts/ir_levels.py`` with the cell power of run ``frozen``
+and the specification's SRAM powers, 134.9 mW) drops 1.40% on VDD, against
+9.50% for the first grid.
+
+.. code-block:: text
+
+   clock nets split: 13
+   scan hops between clock leaves: 10633 before, 1926 after; 22 idle buffers removed
+   [INFO RSZ-0046] Found 2755 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4346 hold buffers.
+   SLVT cells 1242 of 156916 (0.8%)
+
+Skew by ``scripts/clock_skew.tcl`` on the clock tree database, at SS:
+
+=====================================  ==============  ==============
+figure                                 run frozen      this run
+=====================================  ==============  ==============
+arrival spread, all registers          93 ps           78.4 ps
+arrival spread, SRAM clock pins        61 ps           39.2 ps
+pair skew, 1st / 99th percentile       -31.1 / 59.5    -31.3 / 59.2
+scan hops between clock leaves         7,985           1,926
+hold buffers inserted at the tree      9,602           4,346
+hold buffers in the database           13,033          6,268
+hold slack after the tree              -24.6 ps        +15.0 ps
+setup slack after the tree             -1.1 ps         +0.4 ps
+standard cells after the tree          163,663         156,916
+=====================================  ==============  ==============
+
+The scan order removed most of the hold work. The tree itself is the same,
+so the pair percentiles did not move, and the lane branches keep their
+spread (``lane[5]`` 77 ps). The SRAMs' own leaves narrowed their spread,
+but ``u_site_load.u_sram_0`` is still the latest sink (527 ps at SS), fed
+from a level-6 net far from it.
+
+Global route
+============
+
+=========================  ==============  ==============
+figure                     run frozen      this run
+=========================  ==============  ==============
+wire length, first route   1.59 m um       1.56 m um
+setup WNS, first route     -64.6 ps        -45.5 ps
+hold, first route          -28.2 ps        -8.1 ps
+setup WNS after repair     -1.8 ps         -0.95 ps
+hold after repair          +14.6 ps        +7.0 ps
+overflow                   0               0
+standard cells             164,818         157,444
+SLVT share                 0.9%            0.9%
+=========================  ==============  ==============
+
+Usage of the saved routes by layer: M2 49.9%, M3 43.4%, M4 32.2%, M5 17.2%,
+M6 23.5%, M7 1.2%. The crossbar box averages 80% in the heat map, with
+10.6% of its cells at 90% or more.
+
+Detailed route
+==============
+
+With one M1 to M2 via a rail pitch, the router's fixed V1 shapes fell from
+4.8 million to 0.62 million:
+
+.. code-block:: text
+
+   [INFO DRT-0033] V1 shape region query size = 622385.
+   Completing 20% with 0 violations.
+       elapsed time = 00:02:08, memory = 20833.84 (MB).
+   [INFO DRT-0199]   Number of violations = 46548.
+   [INFO DRT-0267] cpu time = 03:07:54, elapsed time = 00:17:15, memory = 33910.51 (MB), peak = 36432.77 (MB)
+   router violations 0
+
+=========================================  ==============  ==============
+figure                                     run frozen      this run
+=========================================  ==============  ==============
+memory at 20% of the first iteration       31.1 GB         20.8 GB
+peak memory                                47.7 GB         38.5 GB
+threads                                    13              12
+iterations to no violation                 5               8
+time                                       54 min          59 min
+=========================================  ==============  ==============
+
+The peak now leaves about 9 GB of the 48 GB machine free, so the route runs
+without swap. The memory still grows through the first iteration (about
+2 GB per 10% after the first 20%), which we did not trace further.
+
+On the extracted routes, before the ECO, setup missed by 3.7 ps at SS (TNS
+-10.8 ps), hold held +2.4 ps, 16 pins were over the 320 ps slew limit (worst
+415 ps) and two leaves of the ring clock were over 50 ps at SS (57.3 and
+78.6 ps).
+
+ECO
+===
+
+The first ECO repaired 16 slew pins with 24 buffers, setup to +12.1 ps (67
+threshold swaps) and hold to +10.0 ps (40 buffers), and split the two ring
+clock leaves: 132 cells new, moved or resized. It kept the wires of the
+other nets and gave the router the updated guides. The router routed every
+net again from its guide, against the kept wires:
+
+.. code-block:: text
+
+   Completing 80% with 4681037 violations.
+       elapsed time = 00:12:04, memory = 45954.41 (MB).
+   Completing 100% with 5462544 violations.
+   Segmentation fault
+
+So the stage now removes every signal wire before the detailed route and
+routes the block again on the guides, and the run went on from the ECO.
