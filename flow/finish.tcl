@@ -7,6 +7,20 @@ set final $build/6_final
 set logs $build/logs
 file mkdir $logs
 
+# net names
+# The clock leaf splits name a new buffer and its output net alike, which
+# odb allows and a Verilog reader does not (a cell and a wire of one name).
+# Such nets get a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
+
 # database and netlist
 # Fill and taps carry no logic, so the netlist leaves them out.
 set physical [concat $filler_cells $tap_cell]
