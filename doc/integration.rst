@@ -310,15 +310,15 @@ site_in       input      FF      965.5, 204.4                982.4, 183.3
 res_ready     input      SS      914.2, 294.1                942.7, 264.9
 res_ready     input      TT      921.2, 236.9                942.6, 215.3
 res_ready     input      FF      920.9, 206.8                938.4, 189.5
-ring_in       input      SS      9494.1, 18.8                9511.5, -0.6
-ring_in       input      TT      9561.0, 21.5                9574.7, 6.5
-ring_in       input      FF      9594.9, 28.3                9606.3, 15.7
+ring_in       input      SS      9502.8, 18.9                9520.6, -0.5
+ring_in       input      TT      9571.3, 21.6                9585.2, 6.6
+ring_in       input      FF      9600.3, 28.4                9611.9, 15.8
 scan_in       input      SS      970.3, 339.8                994.4, 313.5
 scan_in       input      TT      953.9, 258.6                973.3, 238.4
 scan_in       input      FF      940.8, 221.4                957.2, 205.0
-scan_in15     input      SS      9671.5, 60.8                9687.6, 39.2
-scan_in15     input      TT      9693.1, 63.8                9706.2, 46.9
-scan_in15     input      FF      9707.5, 68.6                9718.8, 54.4
+scan_in15     input      SS      9671.6, 60.9                9687.7, 39.3
+scan_in15     input      TT      9693.1, 63.9                9706.3, 47.0
+scan_in15     input      FF      9707.5, 68.7                9718.9, 54.5
 pix_ready     output     SS      588.7, 498.6                602.1, 531.6
 pix_ready     output     TT      438.7, 377.2                447.4, 400.2
 pix_ready     output     FF      354.6, 308.6                360.8, 325.5
@@ -331,15 +331,15 @@ res_out       output     FF      352.3, 277.4                358.6, 294.7
 dbg_out       output     SS      606.1, 465.4                619.6, 496.5
 dbg_out       output     TT      453.1, 354.2                461.8, 376.6
 dbg_out       output     FF      367.9, 291.4                374.1, 308.5
-ring_out      output     SS      485.2, 322.7                487.9, 339.2
-ring_out      output     TT      360.2, 250.6                362.0, 263.1
-ring_out      output     FF      287.9, 206.9                289.2, 216.5
+ring_out      output     SS      495.1, 322.7                497.9, 339.2
+ring_out      output     TT      367.7, 250.6                369.5, 263.1
+ring_out      output     FF      293.9, 206.9                295.2, 216.5
 scan_out      output     SS      751.4, 466.5                764.4, 503.9
 scan_out      output     TT      570.3, 349.0                579.6, 374.6
 scan_out      output     FF      465.7, 282.6                472.6, 301.8
-scan_out15    output     SS      372.6, 326.2                387.4, 348.1
-scan_out15    output     TT      281.1, 246.5                290.4, 262.4
-scan_out15    output     FF      229.2, 200.5                235.8, 212.7
+scan_out15    output     SS      372.7, 326.2                387.5, 348.2
+scan_out15    output     TT      281.2, 246.6                290.5, 262.5
+scan_out15    output     FF      229.2, 200.6                235.9, 212.8
 ============  =========  ======  ==========================  ==========================
 
 The models differ from the database by up to 37 ps, and not always on the

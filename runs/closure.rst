@@ -137,3 +137,36 @@ net again from its guide, against the kept wires:
 
 So the stage now removes every signal wire before the detailed route and
 routes the block again on the guides, and the run went on from the ECO.
+
+The second ECO repeated the same repair and then routed the whole block
+again: 46,334 markers after the first iteration and none after the
+seventh, with a peak of 44.6 GB. That is 6 GB over the detailed route
+stage, because the session still holds the extracted parasitics and the
+timing graph while it routes.
+
+=====================================  ===============  ===============
+figure (extracted, flow's own timing)  before the ECO   after the ECO
+=====================================  ===============  ===============
+setup WNS at SS                        -3.74 ps         +10.57 ps
+setup TNS at SS                        -10.8 ps         0
+hold at SS                             +11.1 ps         +15.6 ps
+hold at FF                             +2.4 ps          +7.1 ps
+pins over the 320 ps slew limit, SS    16 (415 ps)      26 (351 ps)
+ring clock leaves over 50 ps at SS     2 (78.6 ps)      split
+standard cells                         157,444          157,509
+SLVT share                             0.9%             0.9%
+=====================================  ===============  ===============
+
+The slew misses left after the ECO are the loads of one net: ``place12393``,
+a BUFx24 that placement repair put in, drives 97 pins, and its farthest
+AO21 inputs see 351 ps at SS. The ECO's ``repair_design`` judges the nets
+that it has just buffered with wire-load models (EST-0027, no parasitics for
+new nets), so its fix of that tree did not survive the reroute. A second
+repair round on the new extraction would take another full route of the
+block (about an hour), which did not fit in this run.
+
+The finish stage then renamed 14 nets that shared their name with the split
+clock buffer driving them. The sign-off's gate-level simulation had stopped
+on the first netlist (Yosys: cannot add cell ``clkbuf_eco_112392``, a
+signal of that name exists), so the sign-off run below is the second one on
+this layout.
