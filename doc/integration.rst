@@ -362,7 +362,7 @@ then reads 154 ps at SS in place of 604 ps).
 every port budget from a virtual clock (``clk_registers``,
 ``ring_clk_registers``) whose latency is the block's mean clock arrival at
 its registers, from 246.7 ps (FF) to 388.9 ps (SS) on ``clk`` and from
-107.8 ps to 151.6 ps on ``ring_clk``. The budgets thus count from the same
+108.6 ps to 152.7 ps on ``ring_clk``. The budgets thus count from the same
 point as in the block's own constraints.
 
 Static drop
