@@ -174,13 +174,16 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# The database is written before the extraction below, which drops the
+# router's patches from the wires (in the closure run's first sign-off, 22
+# shapes of the database were missing from the GDS).
+write_db $build/6_4_eco.odb
+
 # timing after the ECO
 extract_routes $build/6_4_eco.spef
 report_routed $reports/eco
 lassign [flavour_share SLVT] slvt cells
 puts [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-
-write_db $build/6_4_eco.odb
 if {$violations} {
   error "$violations routing violations remain, see $reports/eco_drc.rpt"
 }
