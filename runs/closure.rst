@@ -170,3 +170,36 @@ clock buffer driving them. The sign-off's gate-level simulation had stopped
 on the first netlist (Yosys: cannot add cell ``clkbuf_eco_112392``, a
 signal of that name exists), so the sign-off run below is the second one on
 this layout.
+
+Sign-off
+========
+
+The first whole sign-off run (``make signoff``, both modes) stopped in its
+gate-level simulation on the net names, as said above. The second one, on
+the renamed netlist, had these results when this record was written (the
+routing check and the VSS drop were still running):
+
+=============  =========================================  ==============================
+check          closure run                                run frozen
+=============  =========================================  ==============================
+slack          setup and hold pass in both modes          hold -0.12 ps at SS
+ir             VDD 1.48% at 135.0 mW                      VDD 9.50%, VSS 8.86%
+clocks         1 pin over 60 ps at TT (76.3 ps)           42 pins (107.6 ps)
+electrical     26 pins over 320 ps (350.8 ps)             5 pins (349.5 ps)
+lvs, drc       fail: router patches missing from the GDS  pass
+power          135.0 mW                                   134.9 mW
+rebuilt        the four committed views match             not configured
+=============  =========================================  ==============================
+
+All other checks passed: lock, size, structure, placement, design, bench
+(site rate 97.33%), grid, coverage, equiv, crossings, rtl, macros, gatesim
+(the longer ``profiles`` and ``overflow`` runs included), mutants (29 of 30,
+19 of 20), parasitics, corners, constrained, power. Antenna is N/A (no rules
+in the kit). The release run (``signoff run --release``) was started beside
+it and stopped, since the run had already failed.
+
+The missing patches come from the ECO stage, which wrote its database after
+an extraction that drops the router's patches (the final DEF held 325 patch
+rectangles, against 287,890 in run ``frozen``). ``flow/eco.tcl`` now writes
+the database first. Its rerun had reached the second routing iteration at
+this landing, and the GDS and sign-off after it are still to come.

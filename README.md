@@ -9,41 +9,76 @@ and the profiles of out-of-tolerance sites. It is a flat ASAP7 block on a
 1.125 GHz core clock with a 100 MHz configuration ring, and the chip places
 eight copies of it.
 
-![routed layout](runs/frozen/routed.png)
+![routed layout](runs/closure/routed.png)
 
-The picture is the final database of run `frozen` (the frozen RTL), with
-each unit's flops in its own colour: the sixteen image banks form a ring
-with their pins turned inwards, the lanes (blue) fill the core, the
-crossbar (red) and the allocator (orange) sit in the middle of the ring
-with the banks' return registers (green) reaching out to it, and the site
-SRAMs (north), maps and profile store (east) sit beside their ports.
+The picture is the final database of the closure run, with each unit's
+flops in its own colour: the sixteen image banks form a ring with their
+pins turned inwards, the lanes (blue) fill the core, the crossbar (red) and
+the allocator (orange) sit in the middle of the ring with the banks' return
+registers (green) reaching out to it, and the site SRAMs (north), maps and
+profile store (east) sit beside their ports.
+
+## Targets and results
+
+The layout figures come from the closure run (`runs/closure.rst`) on the
+flow of commit 1dc71b7 with the finish stage's net renaming; its whole
+sign-off run (`make signoff`, both modes) is recorded in `runs/signoff.csv`.
+The bench, coverage and mutant figures come from the same run.
+
+| target (specification) | measured | check |
+|---|---|---|
+| site rate at least 80% of LANES/16 | 97.33% | `bench`, run `workload` |
+| bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `bench`, run `latency` |
+| setup and hold at SS and FF with 5% OCV, both modes | pass (flow: setup +10.6 ps at SS, hold +7.1 ps at FF) | `slack` |
+| slew at most 320 ps | 26 pins over, worst 350.8 ps (pending) | `electrical` |
+| static IR drop within 3% per rail | VDD 1.48% (was 9.50%) | `ir` |
+| clock slew at most 60 ps at TT | 1 of 21,313 pins over, 76.3 ps (was 42 pins, 107.6 ps; pending) | `clocks` |
+| SLVT at most 32% of cells | 0.9% | final check of `make signoff` |
+| die area at most 72,577 um2, aspect 1.0 to 1.3 | 72,576 um2, 1.25 | goals |
+| start utilization 56% | 55.9% | floorplan check |
+| RTL coverage at least 90% lines and branches | pass | `coverage` |
+| mutants caught (85% of 30, 70% of 20 in control) | 29 of 30, 19 of 20 | `mutants` |
+| cells at most 300,000 after synthesis | 151,379 | `size` |
+| power (estimate: SRAM views are stubs) | 135.0 mW at TT on the workload, of which 107.8 mW SRAMs (integration notes, section Power) | `power` |
+
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 8071f69 (see
-the specification, section RTL freeze and outline), and the flow takes it
-from synthesis to GDS with `make`. The open items and the misses of the
-last sign-off run stand in `signoff/pending` and below. The design is
-larger than planned (151,379 cells after synthesis, against an estimate of
-50,000). The block is flat, so flat timing across a hierarchy does not
-apply.
+The block is **not signed off**. The whole sign-off run of the closure run
+ended SIGNOFF FAIL. Timing now passes in both modes at every corner (it
+missed hold by 0.12 ps in run `frozen`), the drop is within its limit, and
+the hold buffers are less than half of run `frozen`'s. What fails is
+listed in `signoff/pending` with its figure:
 
-| target (specification) | measured | run or check |
-|---|---|---|
-| site rate at least 80% of LANES/16 | 97.33% | `signoff --only bench`, run `workload` |
-| bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `signoff --only bench`, run `latency` |
-| setup and hold at SS with 5% OCV, hold at FF | setup +0.2 ps; hold -0.12 ps at one endpoint at SS (pending) | `runs/frozen.rst`, whole sign-off run |
-| SLVT at most 32% of cells | 0.9% after the route repair | `runs/frozen.rst`, final check of `make signoff` |
-| static IR drop within 3% per rail | 9.50% VDD, 8.86% VSS at 134.9 mW (pending) | `runs/frozen.rst`, check `ir` |
-| outline aspect ratio 1:1 to 1.3:1 | 1.25 (296.352 x 237.06 um core) | floorplan check |
-| start utilization 56% | 55.9% | floorplan check |
-| RTL coverage at least 90% lines and branches | 100% lines, 99.6% branches | whole sign-off run, also in CI |
-| mutants caught (85% of 30, 70% of 20 in control) | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| cells at most 1.5 x 100,000 after synthesis, buffers and ties aside | 151,379 in all, within the bar | whole sign-off run, check `size` |
+- 26 loads of one high-fanout net stay over the 320 ps slew limit (worst
+  350.8 ps at SS), which the ECO's repair judged on wire-load estimates.
+- One ring register's clock pin is at 76.3 ps against the 60 ps clock slew
+  limit at TT (42 pins, worst 107.6 ps, in run `frozen`).
+- LVS and DRC: the ECO stage wrote its database after an extraction that
+  drops the router's patches, so 22 patches were missing from the GDS and
+  the KLayout deck found M2, M3 and V1 markers at the missing patches. The
+  stage now writes the database first; its rerun, the GDS and a second
+  sign-off run had not finished at this landing.
 
-The bench, coverage and mutant figures come from the RTL of commit 8071f69
-with the testbench of the same landing; the layout figures come from run
-`frozen` (`runs/frozen.rst`).
+The RTL is frozen at commit 8071f69 (specification, section RTL freeze and
+outline). Release 1.0 has not been made: its `signoff run --release` was
+started with the sign-off run above and stopped, because that run already
+failed, so no release verdict is recorded. The hand-off views below come
+from the closure run's final database, whose patches are missing.
+
+## Hand-off views
+
+`make views` writes the views of the final database into `build/cdm/views/`:
+the GDS, the netlist, SPEF at SS, TT and FF, the SDC of each mode at the
+block's pins, the LEF abstract, a Liberty timing model at each corner and
+the pin table. The LEF and the three Liberty files are also committed under
+`views/`, and the sign-off run compares them with the ones just built
+(check `rebuilt`). The integration notes (`doc/integration.rst`) give the
+placement of eight copies, the pins in order, the abstract's layers, the
+timing model against the block's own timing, and the power and drop of one
+copy. `scripts/check_copies.tcl` places eight copies from the views on the
+chip's bump grid and checks overlap, bumps, tracks and the ring chain;
+`tests/test_check_copies.sh` shows it failing on four broken plans.
 
 ## Layout of the repository
 
@@ -56,10 +91,11 @@ with the testbench of the same landing; the layout figures come from run
 | `tests/cases/` | generated test vectors (`model/gen_cases.py`) and broken inputs for the project's own checks |
 | `tests/faults/` | faults that the sign-off tool plants to prove the checks fail |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the team's Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | floorplan and scan check, four-state check, CI driver |
+| `flow/` | the team's Yosys and OpenROAD scripts, one per stage, and the views |
+| `scripts/` | floorplan and scan checks, four-state check, feed points, drop by level, clock skew, pin table, eight-copy check, CI driver |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, floorplan notes, review record, test plan |
+| `views/` | committed LEF and Liberty views of the final database |
+| `doc/` | specification, interface, floorplan and clock tree notes, integration notes, review record, test plan |
 | `runs/` | run table and records of the runs that decided something |
 
 ## Tools
@@ -67,9 +103,9 @@ with the testbench of the same landing; the layout figures come from run
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout
 and Python 3 with pytest. The ASAP7 platform is read where it lies under
-`$FLOW_HOME/platforms/asap7`. The detailed route of the whole block needs
-about 47 GB of memory with 13 threads, so a machine of 48 GB needs swap
-space for it.
+`$FLOW_HOME/platforms/asap7`. The detailed route of the whole block peaks
+at 38.5 GB with 12 threads, and the ECO stage, which routes the block
+again, at 44.6 GB, within a machine of 48 GB.
 
 ## Test command
 
@@ -85,13 +121,17 @@ installs pytest if it is missing and calls it.
 
 ## Building and sign-off
 
-    make synth floorplan pdn place scan cts groute droute finish
+    make synth floorplan pdn place scan cts groute droute eco finish
+    make views
     make signoff
 
-Each stage writes its checkpoint under `build/cdm/`. `build/` is not part of
-the repository. `make signoff` builds what is missing up to the GDS and then
-runs `signoff run signoff/cdm.toml` (every check, modes `func` and `shift`)
-and the project's own checks on the same build:
+Each stage writes its checkpoint under `build/cdm/` (not part of the
+repository) and reruns only when the content of its inputs changes, so a
+build folder brought back under a fresh checkout is reused. The detailed
+route and the ECO stage run on 12 threads, the other stages on 8.
+`make signoff` builds what is missing up to the views and then runs
+`signoff run signoff/cdm.toml` (every check, modes `func` and `shift`) and
+the project's own checks on the same build:
 
 | check | script | what it shows |
 |---|---|---|
@@ -99,44 +139,36 @@ and the project's own checks on the same build:
 | four-state | `scripts/four_state_check.sh` | no control output is unknown after reset (Icarus) |
 | floorplan | `scripts/check_floorplan.tcl` | start utilization, aspect, macros, pins and keep-outs of the floorplan |
 | final | `scripts/check_floorplan.tcl` | SLVT share at most 32% of cells, routing layers, supplies of the final database |
+| copies | `scripts/check_copies.tcl` | eight copies from the views on the bump grid: no overlap, supply pins under their own bumps, pins on tracks, ring chain in budget |
 
-The equal bank latency is the bench figure `bench_bank_latency_spread` of
-the `latency` run. `tests/test_scan_shift_check.sh` shows that the scan
-shift check fails on a copy with one cut chain. The supply feed points in
-`signoff/cdm_power.toml` come from `scripts/feed_points.py` on the final
-database, at the bump pitch that the integration notes derive.
+`SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`. The supply feed
+points in `signoff/cdm_power.toml` come from `scripts/feed_points.py` on the
+power grid database, at the bump pitch and pad that the integration notes
+derive. `scripts/ir_levels.py` splits the static drop by grid level and
+`scripts/clock_skew.tcl` measures the register-to-register skew; both are
+studies for the floorplan and clock tree notes, not checks.
 
 ## Open items
 
-The whole sign-off run of `make signoff` on run `frozen` ended with SIGNOFF
-FAIL: 25 checks passed, and four fail, each listed in `signoff/pending` with
-its figure. The project's own checks (scan shift, four-state, floorplan,
-final) passed.
-
-- Static IR drop: 9.50% on VDD and 8.86% on VSS against 3%, at 134.9 mW.
-  Cells next to a bump already see about 7%, so the top straps and their
-  feed points need rework in the power grid stage. This needs a new run from
-  the grid onwards.
-- Hold at SS: one scan hop into the collector misses by 0.12 ps.
-- Slew: 5 signal pins over 320 ps at SS (worst 349.5 ps), and 42 of 21,313
-  clock pins over the 60 ps clock slew limit at TT (worst 107.6 ps).
-- No ECO stage has been written yet, so the hold and slew misses above are
-  not repaired on the routed database.
-- Area: 151,379 cells after synthesis against the 50,000 of the plan (the
-  size check's ceiling of 150,000 counts cells without buffers and ties, and
-  passes).
-- The detailed route needs 47.7 GB at its peak, more than the machine's
-  memory, and ran with a swap file.
-- Make decides by file dates, so a new checkout rebuilds every stage even
-  where the inputs' content did not change.
-- Mutants left alive by the testbench (caught 29 of 30 and 18 of 20): a clock
-  inversion on the reference profile SRAM (not visible in zero-delay
-  simulation), the collector's copy start stuck at 1 (it releases the wrong
-  buffer, which only slows a run, and no run checks a throughput bound for
-  it), and the ingest's tile-start test, which no port can show. The
-  `profiles` run catches one reorder-buffer survivor only with its present
-  dispatch timing.
+- The misses above (`signoff/pending`). The sign-off checks routing and
+  `ir` (VSS) had not finished at this landing; their verdicts are not
+  recorded here.
+- The ECO's own route peaks at 44.6 GB, 6 GB over the detailed route stage,
+  because its session still holds the timing data; routing in a fresh
+  session would bring it down.
+- The lane clock branches keep their spread (`lane[5]` 77 ps at SS); the
+  tree builder's balancing of gated against free branches was not changed.
+- Power is 135 mW a copy, of which 76 mW are the stub SRAM views' clock-pin
+  energy, charged every cycle; gating the SRAM clocks would need an RTL
+  change, which was not made.
+- The timing models leave out the block's 5% derates and differ from its own
+  timing by up to 37 ps (integration notes, section Timing model).
+- The committed Liberty views differ by about 2 ps between an extraction of
+  our own and the sign-off's, so they must be rebuilt from the same source.
+- Mutants left alive: a clock inversion on a profile SRAM and the ingest's
+  tile-start test, which no port shows (test plan, section Mutants).
 - The four-state check simulates the Yosys elaboration of the RTL in Icarus,
   because Icarus does not parse several SystemVerilog forms of the RTL.
-- The congestion summary of the route stage describes the first global
-  route, before the repair on the routes.
+- `flow/scan_order.tcl` repeats the nearest-neighbour walk of the scan
+  stage, and `flow/clock_leaves.tcl` the leaf split of the clock tree stage;
+  merging them changes stage inputs and reruns the flow from the scan stage.
