@@ -177,13 +177,13 @@ Sign-off
 The first whole sign-off run (``make signoff``, both modes) stopped in its
 gate-level simulation on the net names, as said above. The second one, on
 the renamed netlist, had these results when this record was written (the
-routing check and the VSS drop were still running):
+routing check was still running):
 
 =============  =========================================  ==============================
 check          closure run                                run frozen
 =============  =========================================  ==============================
 slack          setup and hold pass in both modes          hold -0.12 ps at SS
-ir             VDD 1.48% at 135.0 mW                      VDD 9.50%, VSS 8.86%
+ir             VDD 1.48%, VSS 1.39% at 135.0 mW           VDD 9.50%, VSS 8.86%
 clocks         1 pin over 60 ps at TT (76.3 ps)           42 pins (107.6 ps)
 electrical     26 pins over 320 ps (350.8 ps)             5 pins (349.5 ps)
 lvs, drc       fail: router patches missing from the GDS  pass

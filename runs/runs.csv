@@ -19,4 +19,4 @@ closure,scan,-74.3,-3363,,,0,41171,,0.59,scan as in run frozen
 closure,clock tree,0.0,0,15.0,,0,42065,156916,0.60,SRAM leaves and leaf split; scan restitched by leaf; 4346 hold buffers (9602 in run frozen)
 closure,global route,-0.95,-1.5,7.0,0,,42117,157444,0.60,repair on the global routes; first route -45.5 ps and hold -8.1 ps
 closure,detailed route,,,,0,0,,,0.60,no router violation after 8 iterations (46,548 after the first) in 59 min on 12 threads; peak memory 38.5 GB (47.7 GB in run frozen)
-closure,sign-off,,,,0,,,157509,0.60,second whole run both modes (partial at landing): slack pass; ir VDD 1.48%; 1 clock pin 76.3 ps; 26 slew pins 350.8 ps; lvs/drc fail on missing router patches
+closure,sign-off,,,,0,,,157509,0.60,second whole run both modes (partial at landing): slack pass; ir VDD 1.48% VSS 1.39%; 1 clock pin 76.3 ps; 26 slew pins 350.8 ps; lvs/drc fail on missing router patches

@@ -31,7 +31,7 @@ The bench, coverage and mutant figures come from the same run.
 | bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `bench`, run `latency` |
 | setup and hold at SS and FF with 5% OCV, both modes | pass (flow: setup +10.6 ps at SS, hold +7.1 ps at FF) | `slack` |
 | slew at most 320 ps | 26 pins over, worst 350.8 ps (pending) | `electrical` |
-| static IR drop within 3% per rail | VDD 1.48% (was 9.50%) | `ir` |
+| static IR drop within 3% per rail | VDD 1.48%, VSS 1.39% (was 9.50%, 8.86%) | `ir` |
 | clock slew at most 60 ps at TT | 1 of 21,313 pins over, 76.3 ps (was 42 pins, 107.6 ps; pending) | `clocks` |
 | SLVT at most 32% of cells | 0.9% | final check of `make signoff` |
 | die area at most 72,577 um2, aspect 1.0 to 1.3 | 72,576 um2, 1.25 | goals |
@@ -150,9 +150,8 @@ studies for the floorplan and clock tree notes, not checks.
 
 ## Open items
 
-- The misses above (`signoff/pending`). The sign-off checks routing and
-  `ir` (VSS) had not finished at this landing; their verdicts are not
-  recorded here.
+- The misses above (`signoff/pending`). The sign-off's routing check had
+  not finished at this landing, so its verdict is not recorded here.
 - The ECO's own route peaks at 44.6 GB, 6 GB over the detailed route stage,
   because its session still holds the timing data; routing in a fresh
   session would bring it down.
