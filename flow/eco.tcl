@@ -97,17 +97,46 @@ foreach net $slow {
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# slow signal nets
+# repair_design judges the nets that it changes by wire load models
+# (EST-0027), since the extracted parasitics are not the resizer's own. In
+# the closure run it left a buffer driving 97 loads over 62 um, whose
+# extracted slew rose from 323 to 351 ps with the reroute. So after it, every
+# signal net that it left unchanged and whose extracted slew is within the
+# slew margin of the cells' limit (320 ps, the max_transition of every input
+# pin in the kit's Liberty) is split, on the extracted figure. Nets that it
+# changed have no extracted figure: long wires among them it buffers itself.
+set signal_slew_limit 320
+set signal_slew_target [expr {$signal_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set split_buffer BUFx4f_ASAP7_75t_[flavour_tag [lindex $flavours 0]]
+set slow_signals {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
+      || ![info exists pins_before($name)] || $pins_before($name) ne [net_signature $net]} {
+    continue
+  }
+  set slew [leaf_slew $net]
+  if {$slew > $signal_slew_target} {
+    lappend slow_signals $net
+    puts [format "slow signal net %s: %.1f ps, %d pins" $name $slew [llength [$net getITerms]]]
+  }
+}
+foreach net $slow_signals {
+  split_leaf $net split_eco_[$net getId] SIGNAL $split_buffer
+}
 read_strict_sdc $root/constraints/cdm_func.sdc
 repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # legalization
-# Cells that repair left alone are locked, so that only new and resized cells
-# move and the routing around them stays.
+# Cells that the ECO left alone are locked, so that only new, moved and
+# resized cells are legalized.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst

@@ -201,5 +201,70 @@ it and stopped, since the run had already failed.
 The missing patches come from the ECO stage, which wrote its database after
 an extraction that drops the router's patches (the final DEF held 325 patch
 rectangles, against 287,890 in run ``frozen``). ``flow/eco.tcl`` now writes
-the database first. Its rerun had reached the second routing iteration at
-this landing, and the GDS and sign-off after it are still to come.
+the database first.
+
+Third ECO: write order and slew splits
+======================================
+
+The third ECO, from the same routed database, wrote its database before
+the second extraction, and took two more fixes from a study of the final
+database with the sign-off's SPEF (its version of ``flow/eco.tcl`` was not
+committed on its own; the fourth ECO's below changes it):
+
+* Slew. ``net12393`` (driver ``place12393``, BUFx24) has 97 loads in a
+  column 62 um tall in the west strip; its wire (29.4 fF) and the pins
+  (about 44 fF) give 351 ps at the far AO21 inputs, worst at FF. The ECO
+  now splits every signal net whose extracted slew is within the 15% slew
+  margin of the 320 ps limit (over 272 ps): the far half of the loads moves
+  to a clone of a buffer driver, or to a new BUFx4f behind any other
+  driver. The study also read 34 nets between 250 and 272 ps, none over.
+* Clock. The ring clock pin over the limit, ``u_ring.frame[34]``, is the
+  only load left on leaf buffer ``clkbuf_3_1__f_ring_clk``, 77 um away:
+  the tree's splits had taken its other registers to new buffers and left
+  it where it stood. Split buffers now move to the centre of the loads that
+  they keep.
+
+The ECO split 16 signal nets on the first extraction (the slowest
+``net18521``, 415 ps, and ``net12393``, 355 ps) and the two ring leaves,
+and changed 139 cells. The router went from 46,676 markers after the first
+iteration to none after the eighth, with a peak of 44.6 GB. The final DEF
+holds 279,924 patch rectangles, and the sign-off's ``lvs`` on it passed
+(``signoff run --only lvs,drc``, out ``build/signoff/eco3``). The flow's
+own extracted timing after it:
+
+.. code-block:: text
+
+   corner SS
+   clk                                    16.08
+   clk                                    10.63
+   split_eco_67134/A                     320.00  383.61  -63.61 (VIOLATED)
+   place18521/A                          320.00  366.66  -46.66 (VIOLATED)
+   corner FF
+   clk                                     6.55
+   SLVT cells 1424 of 157505 (0.9%)
+
+Two faults were left. The clone of ``place18521`` took its input from a net
+that now ran 254 um across the core (57 fF of wire), so the clone's own
+input came out at 384 ps: a clone is only as good as the wire to it, and in
+the second ECO ``repair_design`` had buffered that net's long wire itself.
+And the ring leaf ``clknet_3_1__leaf_ring_clk`` still came out at 76.5 ps,
+because it had one load before the ECO (78.6 ps) and a net with one load
+was not split at all, so the buffer never moved.
+
+Fourth ECO: splits after the resizer, lone leaves moved
+=======================================================
+
+The fourth ECO, again from the routed database, changes the order and the
+lone leaf:
+
+* ``repair_design`` runs first, and buffers long wires as in the second
+  ECO. The signal splits follow it, only on nets whose pins it left
+  unchanged, since only those still carry an extracted figure.
+* A leaf buffer with a single load moves next to it.
+
+On the routed database with the first extraction (a study of the stage up
+to its legalization, with placement estimates for the new nets), the ring
+leaf buffer moved next to its register (estimated 15 ps), ``net18521`` was
+buffered by ``repair_design`` as in the second ECO, and the only split
+signal net was ``net12393`` (348.7 ps), whose two halves of 48 and 49 loads
+estimate at 42.5 and 47.5 ps.
