@@ -431,22 +431,29 @@ So 76 mW of the total rest on that flat clock energy, while the flops and
 logic take 27 mW, half the estimate. Hold buffers cost 0.1 mW, so fewer
 of them change neither power nor drop. Gating each SRAM's clock with its
 enable would remove most of the 76 mW in a real memory, but the RTL is
-frozen and that change is not made. We take 135 mW a copy, 1.08 W for eight
-copies, until the closure run's figure replaces it.
+frozen and that change is not made. The closure run measured 135.0 mW, the
+figure of section Figures of one copy.
 
 Figures of one copy
 -------------------
 
-.. Power and static drop of one copy: to be filled in from the closure
-   run's sign-off report (figures power_mw, drop/VDD and drop/VSS).
+The figures below come from the whole sign-off run of the closure run on
+the layout of its second ECO (run record "Closure run", section Sign-off):
+the power check on the ``workload`` run at TT and the static drop at the
+bump feed points of section Supply bumps.
 
-==================  ==============================
+==================  ====================================================
 figure              one copy
-==================  ==============================
-power               from the closure run
-static drop VDD     from the closure run
-static drop VSS     from the closure run
-==================  ==============================
+==================  ====================================================
+power               135.0 mW (1.08 W for eight copies)
+static drop VDD     1.48% of the supply
+static drop VSS     1.39% of the supply
+==================  ====================================================
+
+The drops of the levels add. If the chip holds the whole path from the
+board to the cells to the block's 3%, the block's own 1.48% leaves 1.52% of
+the supply to the bumps, the package and the board on VDD, and 1.61% on
+VSS.
 
 The frozen database missed the drop limit (9.50% on VDD and 8.86% on VSS at
 134.9 mW, in its run record), so no figure of that run is given here.

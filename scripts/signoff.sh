@@ -23,8 +23,9 @@ step() {
   fi
 }
 
-# SIGNOFF_RECORD=1 renews runs/signoff.csv with this run's figures.
-step signoff signoff run signoff/cdm.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_RECORD:+--record}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with this run's figures, and
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
+step signoff signoff run signoff/cdm.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}
 tail -1 "$logs/signoff.log"
 step scan_shift scripts/scan_shift_check.sh "$build/6_final.v"
 step four_state scripts/four_state_check.sh
