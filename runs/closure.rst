@@ -270,3 +270,36 @@ leaf buffer moved next to its register (estimated 15 ps), ``net18521`` was
 buffered by ``repair_design`` as in the second ECO, and the only split
 signal net was ``net12393`` (348.7 ps), whose two halves of 48 and 49 loads
 estimate at 42.5 and 47.5 ps.
+
+The stage then ran as in that study: the two ring leaves moved or split,
+``repair_design`` put 24 buffers into 16 nets, ``net12393`` was split, setup
+repair swapped 67 cells to a faster flavour and hold repair added 40
+buffers, 136 cells in all. The router went from 46,589 markers after the
+first iteration to none after the eighth, in 59 minutes with a peak of
+44.3 GB. The flow's own extracted timing after it:
+
+.. code-block:: text
+
+   max slew
+   u_xbar.in_data_q[832]$_DFF_P_/SE      320.00  275.70   44.30 (MET)
+   corner SS
+   clk                                    14.80
+   ring_clk                               34.39
+   clk                                    12.17
+   corner FF
+   clk                                     7.21
+   ring_clk                                8.60
+   SLVT cells 1433 of 157510 (0.9%)
+
+=====================================  ==============  ==============  ==============
+figure (extracted, flow's own timing)  before the ECO  second ECO      fourth ECO
+=====================================  ==============  ==============  ==============
+setup WNS at SS                        -3.74 ps        +10.57 ps       +12.17 ps
+hold at FF                             +2.4 ps         +7.1 ps         +7.21 ps
+pins over the 320 ps slew limit        16 (415 ps)     26 (351 ps)     none (275.7 ps)
+ring leaf ``clknet_3_1`` at SS         78.6 ps         76.5 ps         moved to its load
+cells changed by the ECO                               132             136
+router peak memory                                     44.6 GB         44.3 GB
+=====================================  ==============  ==============  ==============
+
+The finish stage renamed 15 nets that shared a cell's name.
