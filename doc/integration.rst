@@ -296,50 +296,50 @@ output they are the latest and earliest time at which it switches. The model
 side times the model alone in a wrapper with ``cdm_func.sdc``.
 
 The table is written by ``make views`` as ``pin_timing.rst`` and copied
-here from the views of the closure run.
+here from the views of the closure run's final database (fourth ECO).
 
 ============  =========  ======  ==========================  ==========================
 interface     kind       corner  database (late, early)      model (late, early)
 ============  =========  ======  ==========================  ==========================
-pix_in        input      SS      962.5, 289.3                986.3, 256.8
-pix_in        input      TT      973.9, 239.8                990.9, 216.3
-pix_in        input      FF      973.4, 212.0                986.2, 193.3
-site_in       input      SS      923.5, 254.3                951.2, 217.7
-site_in       input      TT      952.9, 222.0                973.6, 195.4
-site_in       input      FF      965.5, 204.4                982.4, 183.3
-res_ready     input      SS      914.2, 294.1                942.7, 264.9
-res_ready     input      TT      921.2, 236.9                942.6, 215.3
-res_ready     input      FF      920.9, 206.8                938.4, 189.5
-ring_in       input      SS      9502.8, 18.9                9520.6, -0.5
-ring_in       input      TT      9571.3, 21.6                9585.2, 6.6
-ring_in       input      FF      9600.3, 28.4                9611.9, 15.8
-scan_in       input      SS      970.3, 339.8                994.4, 313.5
-scan_in       input      TT      953.9, 258.6                973.3, 238.4
-scan_in       input      FF      940.8, 221.4                957.2, 205.0
-scan_in15     input      SS      9671.6, 60.9                9687.7, 39.3
-scan_in15     input      TT      9693.1, 63.9                9706.3, 47.0
-scan_in15     input      FF      9707.5, 68.7                9718.9, 54.5
-pix_ready     output     SS      588.7, 498.6                602.1, 531.6
-pix_ready     output     TT      438.7, 377.2                447.4, 400.2
-pix_ready     output     FF      354.6, 308.6                360.8, 325.5
-site_ready    output     SS      562.3, 479.5                576.5, 515.8
-site_ready    output     TT      427.6, 367.2                436.9, 393.6
-site_ready    output     FF      352.3, 304.1                358.6, 324.4
-res_out       output     SS      571.6, 452.0                585.3, 485.3
-res_out       output     TT      430.8, 340.8                439.8, 364.2
-res_out       output     FF      352.3, 277.4                358.6, 294.7
-dbg_out       output     SS      606.1, 465.4                619.6, 496.5
-dbg_out       output     TT      453.1, 354.2                461.8, 376.6
-dbg_out       output     FF      367.9, 291.4                374.1, 308.5
-ring_out      output     SS      495.1, 322.7                497.9, 339.2
-ring_out      output     TT      367.7, 250.6                369.5, 263.1
-ring_out      output     FF      293.9, 206.9                295.2, 216.5
-scan_out      output     SS      751.4, 466.5                764.4, 503.9
-scan_out      output     TT      570.3, 349.0                579.6, 374.6
-scan_out      output     FF      465.7, 282.6                472.6, 301.8
-scan_out15    output     SS      372.7, 326.2                387.5, 348.2
-scan_out15    output     TT      281.2, 246.6                290.5, 262.5
-scan_out15    output     FF      229.2, 200.6                235.9, 212.8
+pix_in        input      SS      960.7, 288.1                983.5, 255.7
+pix_in        input      TT      972.5, 238.3                988.9, 214.8
+pix_in        input      FF      974.2, 210.7                987.1, 192.0
+site_in       input      SS      922.8, 253.4                950.6, 216.7
+site_in       input      TT      952.3, 221.2                972.9, 194.5
+site_in       input      FF      964.0, 204.0                980.7, 182.6
+res_ready     input      SS      912.0, 293.6                940.5, 264.2
+res_ready     input      TT      919.1, 236.4                940.4, 214.8
+res_ready     input      FF      918.6, 206.5                936.2, 189.2
+ring_in       input      SS      9515.5, 19.5                9532.8, 0.1
+ring_in       input      TT      9580.8, 22.2                9594.4, 7.2
+ring_in       input      FF      9608.7, 29.0                9620.0, 16.4
+scan_in       input      SS      970.7, 341.1                994.7, 314.9
+scan_in       input      TT      954.5, 259.1                973.8, 237.9
+scan_in       input      FF      941.4, 220.9                957.7, 204.6
+scan_in15     input      SS      9675.4, 64.4                9691.5, 42.8
+scan_in15     input      TT      9696.3, 66.7                9709.3, 49.8
+scan_in15     input      FF      9710.1, 71.2                9721.4, 57.0
+pix_ready     output     SS      588.5, 498.4                602.0, 531.5
+pix_ready     output     TT      438.5, 377.0                447.2, 399.9
+pix_ready     output     FF      354.4, 308.4                360.5, 325.3
+site_ready    output     SS      561.9, 479.0                576.0, 515.2
+site_ready    output     TT      426.9, 366.7                436.2, 392.9
+site_ready    output     FF      351.6, 303.5                357.9, 323.7
+res_out       output     SS      573.1, 451.9                586.8, 485.6
+res_out       output     TT      431.8, 340.5                440.7, 364.2
+res_out       output     FF      353.2, 277.2                359.5, 294.9
+dbg_out       output     SS      605.6, 466.5                619.1, 497.5
+dbg_out       output     TT      452.8, 355.1                461.6, 377.5
+dbg_out       output     FF      367.1, 292.3                373.3, 309.4
+ring_out      output     SS      496.6, 323.1                499.3, 339.6
+ring_out      output     TT      368.5, 251.1                370.3, 263.6
+ring_out      output     FF      294.5, 207.5                295.8, 217.0
+scan_out      output     SS      751.1, 466.8                764.2, 504.2
+scan_out      output     TT      570.1, 349.3                579.5, 375.0
+scan_out      output     FF      465.6, 283.0                472.6, 302.2
+scan_out15    output     SS      374.0, 327.2                388.8, 349.2
+scan_out15    output     TT      282.3, 247.6                291.6, 263.5
+scan_out15    output     FF      230.2, 201.4                236.9, 213.6
 ============  =========  ======  ==========================  ==========================
 
 The models differ from the database by up to 37 ps, and not always on the
@@ -361,8 +361,8 @@ then reads 154 ps at SS in place of 604 ps).
 ``cdm_func.sdc`` and ``cdm_shift.sdc`` set the clocks propagated. They send
 every port budget from a virtual clock (``clk_registers``,
 ``ring_clk_registers``) whose latency is the block's mean clock arrival at
-its registers, from 246.7 ps (FF) to 388.9 ps (SS) on ``clk`` and from
-108.6 ps to 152.7 ps on ``ring_clk``. The budgets thus count from the same
+its registers, from 246.6 ps (FF) to 388.9 ps (SS) on ``clk`` and from
+109.7 ps to 153.0 ps on ``ring_clk``. The budgets thus count from the same
 point as in the block's own constraints.
 
 Static drop
