@@ -240,14 +240,15 @@ that overlap.
 
    make check-copies test-check-copies
 
-On the views of the closure run every check passed. The worst hops were
-these (slack in ps, from the check's log):
+On the views of the closure run's final database every check passed. The
+worst hops were these (slack in ps, from the check's log in the final
+sign-off run):
 
 =============  ===========  =============  ============  ============
 hop            length (um)  setup at SS    hold at SS    hold at FF
 =============  ===========  =============  ============  ============
-within a row   83           8,997.1        406.5         242.6
-copy 3 to 4    1,634        7,383.0        1,952.1       1,307.5
+within a row   83           9,007.6        406.3         242.6
+copy 3 to 4    1,634        7,393.5        1,951.9       1,307.3
 =============  ===========  =============  ============  ============
 
 The clock ports of the copies are ideal and balanced in this check, so the
@@ -437,8 +438,9 @@ figure of section Figures of one copy.
 Figures of one copy
 -------------------
 
-The figures below come from the whole sign-off run of the closure run on
-the layout of its second ECO (run record "Closure run", section Sign-off):
+The figures below come from the whole sign-off run of the closure run's
+final database (run record "Closure run", section Sign-off of the final
+database):
 the power check on the ``workload`` run at TT and the static drop at the
 bump feed points of section Supply bumps.
 

@@ -303,3 +303,43 @@ router peak memory                                     44.6 GB         44.3 GB
 =====================================  ==============  ==============  ==============
 
 The finish stage renamed 15 nets that shared a cell's name.
+
+Sign-off of the final database
+==============================
+
+``make views`` renewed the three Liberty models (the LEF came out the same),
+and the whole sign-off run (``SIGNOFF_RECORD=1 make signoff``, both modes,
+commit 2f23f50, about an hour on 10 jobs) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2330 s
+   PASS  slack        42 of 42 items passed, 2336 s
+   PASS  ir           2 of 2 items passed, 2371 s
+   PASS  clocks       16 of 16 items passed, 3436 s
+   PASS  routing      6 of 6 items passed, 3712 s
+   SIGNOFF PASS cdm: 30 passed; not applicable: frozen, antenna, levels, record
+   signoff: 6 passed, 0 failed
+
+=============  ==============================  ==============================
+check          run frozen                      closure run, final database
+=============  ==============================  ==============================
+slack          hold -0.12 ps at SS             setup +12.2 ps (SS), hold +8.0 ps (FF)
+ir             VDD 9.50%, VSS 8.86%            VDD 1.48%, VSS 1.39%
+clocks         42 pins over 60 ps (107.6 ps)   worst 51.6 ps at TT
+electrical     5 pins over 320 ps (349.5 ps)   worst 275.7 ps at SS
+lvs, drc       pass                            pass
+power          134.9 mW                        135.0 mW
+cells          164,818                         157,510
+=============  ==============================  ==============================
+
+The project's own checks of ``make signoff`` (scan shift, four-state,
+floorplan, final, eight copies) passed on the same build, and the run's
+figures are in ``runs/signoff.csv``. The flow's setup figure (+12.17 ps at
+SS) and the sign-off's (+12.17 ps) agree, and the flow's hold at FF
+(+7.21 ps) is 0.8 ps below the sign-off's.
+
+Not checked by this run: antenna (the kit has no rules) and the deck's DRC
+outside the 155 of 775 windows that it draws. Three of 66,519 compare
+points of the ``rtl`` check rest on random cycles, not on a proof.
+
