@@ -20,19 +20,20 @@ profile store (east) sit beside their ports.
 
 ## Targets and results
 
-The layout figures come from the closure run (`runs/closure.rst`) on the
-flow of commit 1dc71b7 with the finish stage's net renaming; its whole
-sign-off run (`make signoff`, both modes) is recorded in `runs/signoff.csv`.
-The bench, coverage and mutant figures come from the same run.
+The figures come from the final database of the closure run
+(`runs/closure.rst`, fourth ECO) and its whole sign-off run, `make signoff`
+with both modes on commit 2f23f50, which ended SIGNOFF PASS and whose
+figures are recorded in `runs/signoff.csv`. The bench, coverage and mutant
+figures come from the same run.
 
 | target (specification) | measured | check |
 |---|---|---|
 | site rate at least 80% of LANES/16 | 97.33% | `bench`, run `workload` |
 | bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `bench`, run `latency` |
-| setup and hold at SS and FF with 5% OCV, both modes | pass (flow: setup +10.6 ps at SS, hold +7.1 ps at FF) | `slack` |
-| slew at most 320 ps | 26 pins over, worst 350.8 ps (pending) | `electrical` |
-| static IR drop within 3% per rail | VDD 1.48%, VSS 1.39% (was 9.50%, 8.86%) | `ir` |
-| clock slew at most 60 ps at TT | 1 of 21,313 pins over, 76.3 ps (was 42 pins, 107.6 ps; pending) | `clocks` |
+| setup and hold at SS and FF with 5% OCV, both modes | setup +12.2 ps at SS, hold +8.0 ps at FF | `slack` |
+| slew at most 320 ps | worst 275.7 ps at SS | `electrical` |
+| static IR drop within 3% per rail | VDD 1.48%, VSS 1.39% | `ir` |
+| clock slew at most 60 ps at TT | 51.6 ps | `clocks` |
 | SLVT at most 32% of cells | 0.9% | final check of `make signoff` |
 | die area at most 72,577 um2, aspect 1.0 to 1.3 | 72,576 um2, 1.25 | goals |
 | start utilization 56% | 55.9% | floorplan check |
@@ -41,30 +42,19 @@ The bench, coverage and mutant figures come from the same run.
 | cells at most 300,000 after synthesis | 151,379 | `size` |
 | power (estimate: SRAM views are stubs) | 135.0 mW at TT on the workload, of which 107.8 mW SRAMs (integration notes, section Power) | `power` |
 
-
 ## Status
 
-The block is **not signed off**. The whole sign-off run of the closure run
-ended SIGNOFF FAIL. Timing now passes in both modes at every corner (it
-missed hold by 0.12 ps in run `frozen`), the drop is within its limit, and
-the hold buffers are less than half of run `frozen`'s. What fails is
-listed in `signoff/pending` with its figure:
+The block is **signed off**: the whole sign-off run of the closure run's
+final database ended SIGNOFF PASS (30 checks passed, and frozen, antenna,
+levels and record had nothing to judge), and the project's own checks of
+`make signoff` passed on the same build. `signoff/pending` is empty. The
+RTL is frozen at commit 8071f69 (specification, section RTL freeze and
+outline).
 
-- 26 loads of one high-fanout net stay over the 320 ps slew limit (worst
-  350.8 ps at SS), which the ECO's repair judged on wire-load estimates.
-- One ring register's clock pin is at 76.3 ps against the 60 ps clock slew
-  limit at TT (42 pins, worst 107.6 ps, in run `frozen`).
-- LVS and DRC: the ECO stage wrote its database after an extraction that
-  drops the router's patches, so 22 patches were missing from the GDS and
-  the KLayout deck found M2, M3 and V1 markers at the missing patches. The
-  stage now writes the database first; its rerun, the GDS and a second
-  sign-off run had not finished at this landing.
-
-The RTL is frozen at commit 8071f69 (specification, section RTL freeze and
-outline). Release 1.0 has not been made: its `signoff run --release` was
-started with the sign-off run above and stopped, because that run already
-failed, so no release verdict is recorded. The hand-off views below come
-from the closure run's final database, whose patches are missing.
+Release 1.0 is commit 0692e2f: `make finish` and `make views` from the
+committed flow, the recording sign-off run above, and `signoff run
+--release` on the same tree, which ended SIGNOFF PASS under the release
+bars with 31 checks passed (record in `runs/release-1.0.rst`).
 
 ## Hand-off views
 
@@ -105,7 +95,7 @@ and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout
 and Python 3 with pytest. The ASAP7 platform is read where it lies under
 `$FLOW_HOME/platforms/asap7`. The detailed route of the whole block peaks
 at 38.5 GB with 12 threads, and the ECO stage, which routes the block
-again, at 44.6 GB, within a machine of 48 GB.
+again, at 44.3 GB, within a machine of 48 GB.
 
 ## Test command
 
@@ -141,7 +131,10 @@ the project's own checks on the same build:
 | final | `scripts/check_floorplan.tcl` | SLVT share at most 32% of cells, routing layers, supplies of the final database |
 | copies | `scripts/check_copies.tcl` | eight copies from the views on the bump grid: no overlap, supply pins under their own bumps, pins on tracks, ring chain in budget |
 
-`SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`. The supply feed
+`SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`, and
+`SIGNOFF_RELEASE=1 make signoff` applies the release bars, under which an
+open item fails. The tool refuses both in one run, because a release
+compares its figures with the record. The supply feed
 points in `signoff/cdm_power.toml` come from `scripts/feed_points.py` on the
 power grid database, at the bump pitch and pad that the integration notes
 derive. `scripts/ir_levels.py` splits the static drop by grid level and
@@ -150,13 +143,15 @@ studies for the floorplan and clock tree notes, not checks.
 
 ## Open items
 
-- The misses above (`signoff/pending`). The sign-off's routing check had
-  not finished at this landing, so its verdict is not recorded here.
-- The ECO's own route peaks at 44.6 GB, 6 GB over the detailed route stage,
+- The ECO's own route peaks at 44.3 GB, 6 GB over the detailed route stage,
   because its session still holds the timing data; routing in a fresh
   session would bring it down.
-- The lane clock branches keep their spread (`lane[5]` 77 ps at SS); the
-  tree builder's balancing of gated against free branches was not changed.
+- The lane clock branches keep their spread (`lane[5]` 77 ps at SS). The
+  tree stage's leaf split leaves the first buffer where the tree put it, so
+  in some branches it drives its split buffers over long wires (up to
+  188 ps of slew at their inputs on the layout of the second ECO, inside
+  the 320 ps limit but adding latency). The ECO's split moves that buffer,
+  the tree stage's does not yet.
 - Power is 135 mW a copy, of which 76 mW are the stub SRAM views' clock-pin
   energy, charged every cycle; gating the SRAM clocks would need an RTL
   change, which was not made.
