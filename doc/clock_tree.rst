@@ -74,6 +74,11 @@ sign-off read 35 ps at TT, and 150 ps where it read 105 ps, so 55 ps at SS
 keeps the signed-off slews near 40 ps against the limit of 60 ps at TT.
 The ECO stage repeats the split on the extracted routes with a target of
 50 ps at SS, for leaves that the routes made slower than the estimate.
+There the buffer also moves to the centre of the sinks that it keeps, and a
+buffer left with one sink moves next to it. The tree stage's split does not
+move it yet, which left one ring leaf buffer 77 um from its only register
+(76.3 ps at TT in the closure run's second sign-off) and some split lane
+leaves behind long wires.
 
 Scan order
 ----------

@@ -23,3 +23,4 @@ closure,sign-off,,,,0,,,157509,0.60,second whole run both modes (partial at land
 closure,ECO 3,10.6,0,6.6,0,0,42123,157505,0.60,database written before the second extraction (lvs and drc pass); 16 signal nets split on extracted slew; left 2 slew pins (383.6 ps) at a clone whose input wire grew to 254 um and the lone ring leaf (76.5 ps at SS)
 closure,ECO 4,12.2,0,7.2,0,0,42124,157510,0.60,signal splits after repair_design on unchanged nets only; lone ring leaf buffer moved to its register; no slew pin over 320 ps in the flow's extracted timing (worst 275.7 ps); router 0 violations after 8 iterations
 closure,final sign-off,12.2,0,8.0,0,0,42124,157510,0.60,whole run both modes on the fourth ECO's database: SIGNOFF PASS (30 passed); drop VDD 1.48% VSS 1.39%; clock slew 51.6 ps; worst slew 275.7 ps; 135.0 mW; own checks 6 of 6
+closure,release sign-off,12.2,0,8.0,0,0,42124,157510,0.60,signoff run --release on commit 0692e2f: SIGNOFF PASS (31 passed; record 19 of 19 within bounds); release 1.0
