@@ -288,6 +288,38 @@ Timing model
 The models are written by ``write_timing_model``, in one OpenROAD session a
 corner, from the final database with its parasitics and the functional
 constraints, with clocks propagated and no driving cell on the clock pins.
+``write_timing_model`` leaves out every ``set_timing_derate`` of the session,
+so the same session carries the block's derates (5% on cells and nets, 10% on
+the SRAMs) into the model's arcs. It times every data pin twice, with the
+derates and without them, and the model written from the nominal timing
+matches the latter. The arcs are then corrected as follows.
+
+- A setup or hold constraint moves by what the derates add to the timing of
+  its pin and edge.
+- Each clock-to-output arc is split into a late and an early arc, whose
+  tables are moved so that they give the derated latest and earliest arrival
+  at the load of the constraints (the pin's own capacitance and 5 fF). The
+  early arc carries ``sdf_cond : "early"``, because OpenSTA keeps only the
+  first of two arcs of one kind between the same pins.
+- The clock-tree arcs of ``clk`` and ``ring_clk`` take the derated least and
+  greatest latency at the registers.
+
+The data inputs are modelled without the BUFx2 of the constraints, with the
+slews that it gives at each pin, because the top level times its own driver
+into the model's pins. With the BUFx2 in the arcs its delay would count
+twice, and the inputs would look up to 8 ps earlier for hold at SS. The
+session stops with an error when an arc has no timed path in the database,
+when it is of a kind that the correction does not know, or when the derates
+moved nothing.
+
+Because the models carry the derates, the top level must not derate the
+model cell again. ``cdm_func.sdc`` and ``cdm_shift.sdc`` set a derate of 1.0
+on the cell delays of ``cdm``, and a top-level analysis with derates of its
+own must do the same. The delay tables keep the slope against load of the
+nominal model, which is exact at 5 fF and pessimistic below it. Above 5 fF
+both arcs would be optimistic by 5% of the added delay, which is one more
+reason to buffer a longer wire next to the pin.
+
 The table compares the pin timing that each model gives with the block's
 own timing of the database at the same corner, per interface and in ps after
 the clock edge at the block's clock pin, with the BUFx2 drive and 5 fF loads
@@ -296,8 +328,15 @@ which the pin may switch for setup and the earliest for hold, and for an
 output they are the latest and earliest time at which it switches. The model
 side times the model alone in a wrapper with ``cdm_func.sdc``.
 
-The table is written by ``make views`` as ``pin_timing.rst`` and copied
-here from the views of the closure run's final database (fourth ECO).
+``make views`` writes the table as ``pin_timing.rst``. It fails, and writes
+no table, when a figure of the model differs from the database by more than
+5 ps or is optimistic by more than 2 ps. An input is optimistic when the
+model lets it arrive later for setup or earlier for hold, and an output when
+the model has it switch earlier at its latest or later at its earliest.
+``tests/test_views_model.sh`` shows the check refusing five doctored figures.
+The table below is copied from the views of the closure run's final database
+(fourth ECO), which were written before the models carried the derates, and
+the next views renew it.
 
 ============  =========  ======  ==========================  ==========================
 interface     kind       corner  database (late, early)      model (late, early)
@@ -343,21 +382,16 @@ scan_out15    output     TT      282.3, 247.6                291.6, 263.5
 scan_out15    output     FF      230.2, 201.4                236.9, 213.6
 ============  =========  ======  ==========================  ==========================
 
-The models differ from the database by up to 37 ps, and not always on the
-safe side. For inputs they allow the data up to 29 ps later (``res_ready``
-at SS) and up to 37 ps earlier (``site_in`` at SS) than the database, and
-outputs switch up to 37 ps later at their earliest (``scan_out`` at SS),
-which flatters the top level's hold. Only the latest output times are
-pessimistic, by up to 15 ps. The size of the gaps follows the 5% cell and
-net derates of the block's constraints, which the models leave out. Until
-that is settled the top level should time its paths to and from the block
-with a hold margin of 40 ps and a setup margin of 35 ps at the pins.
+With the derates carried, the models of that database agree with its own
+timing within 1 ps at every corner and interface. The inputs come out up to
+1 ps early for hold, because in the wrapper the BUFx2 drives the model's pin
+capacitance and in the database the extracted net.
 
 Clocks must be propagated when the models are used. Each model carries the
 insertion delay of its clocks as clock-tree arcs on ``clk`` and
 ``ring_clk``, which OpenSTA adds only on a propagated clock. With an ideal
 clock it leaves the delay out of every clock-to-output arc (``pix_ready``
-then reads 154 ps at SS in place of 604 ps).
+then reads 115 ps at SS in place of 589 ps).
 
 ``cdm_func.sdc`` and ``cdm_shift.sdc`` set the clocks propagated. They send
 every port budget from a virtual clock (``clk_registers``,

@@ -43,32 +43,39 @@ set pin_groups {
   scan_out15  out {scan_out[15]}
 }
 
-# Pin timing of one interface, in ps from the clock edge at the block's clock
-# pin: the latest and earliest arrival that an input may have, or the latest
-# and earliest arrival at an output.
+# Times in ps from the clock edge at the block's clock pin, one for each timed
+# path of a port: the latest or earliest time at which an input may switch, or
+# the time at which an output switches. An edge narrows the paths to those that
+# start or end with it.
+proc path_times {port direction side {edge ""}} {
+  set option [expr {$direction eq "in" ? "from" : "to"}]
+  if {$edge ne ""} {
+    set option ${edge}_$option
+  }
+  set times {}
+  foreach end [find_timing_paths -$option $port -path_delay $side] {
+    if {[$end is_unconstrained]} {
+      continue
+    }
+    if {$direction eq "in"} {
+      set at_pin [[[$end path] start_path] arrival]
+      set value [expr {$at_pin + [$end slack] * ($side eq "max" ? 1 : -1)}]
+    } else {
+      set value [$end data_arrival_time]
+    }
+    lappend times [expr {$value * 1e12}]
+  }
+  return $times
+}
+
+# Pin timing of one interface: the latest and earliest arrival that an input
+# may have, or the latest and earliest arrival at an output.
 proc pin_window {direction patterns} {
   set late {}
   set early {}
   foreach port [get_ports $patterns] {
-    foreach side {max min} {
-      if {$direction eq "in"} {
-        set ends [find_timing_paths -from $port -path_delay $side]
-      } else {
-        set ends [find_timing_paths -to $port -path_delay $side]
-      }
-      foreach end $ends {
-        if {[$end is_unconstrained]} {
-          continue
-        }
-        if {$direction eq "in"} {
-          set at_pin [[[$end path] start_path] arrival]
-          set value [expr {$at_pin + [$end slack] * ($side eq "max" ? 1 : -1)}]
-        } else {
-          set value [$end data_arrival_time]
-        }
-        lappend [expr {$side eq "max" ? "late" : "early"}] [expr {$value * 1e12}]
-      }
-    }
+    lappend late {*}[path_times $port $direction max]
+    lappend early {*}[path_times $port $direction min]
   }
   if {![llength $late] || ![llength $early]} {
     error "no timed path at [join $patterns]"
@@ -207,6 +214,42 @@ if {$part eq "table"} {
     }
   }
   append text "$rule  =========  ======  ==========================  ==========================\n"
+
+  # agreement
+  # The model is optimistic where it lets an input arrive later for setup or
+  # earlier for hold, or has an output switch earlier at its latest or later
+  # at its earliest. The table is written only when every figure agrees.
+  set difference_limit 5.0
+  set optimism_limit 2.0
+  set largest {0.0 none}
+  set most_optimistic {0.0 none}
+  set failures {}
+  dict for {group direction} $directions {
+    foreach corner {SS TT FF} {
+      foreach side {late early} database [dict get $figures $corner $group database] model [dict get $figures $corner $group model] {
+        set place "$group $corner $side"
+        set difference [expr {$model - $database}]
+        set optimism [expr {($direction eq "in") == ($side eq "late") ? $difference : -$difference}]
+        if {abs($difference) > [lindex $largest 0]} {
+          set largest [list [expr {abs($difference)}] $place]
+        }
+        if {$optimism > [lindex $most_optimistic 0]} {
+          set most_optimistic [list $optimism $place]
+        }
+        if {abs($difference) > $difference_limit + 0.01} {
+          lappend failures [format "%s: model %.1f, database %.1f, %.1f ps apart" $place $model $database $difference]
+        } elseif {$optimism > $optimism_limit + 0.01} {
+          lappend failures [format "%s: model %.1f, database %.1f, %.1f ps optimistic" $place $model $database $optimism]
+        }
+      }
+    }
+  }
+  puts -nonewline $text
+  puts [format "largest difference %.1f ps (%s), largest optimism %.1f ps (%s)" {*}$largest {*}$most_optimistic]
+  if {[llength $failures]} {
+    file delete $views/pin_timing.rst
+    error "timing model differs from the database beyond $difference_limit ps or is optimistic beyond $optimism_limit ps:\n[join $failures \n]"
+  }
   write_text $views/pin_timing.rst $text
   exit
 }
@@ -294,7 +337,13 @@ if {$part eq "sdc"} {
     set command ""
   }
   file delete $timing/cdm_$mode.written.sdc
-  write_text $views/cdm_$mode.sdc "# $banner, mode $mode, at the block's pins\n[string trimright $kept]\n"
+
+  # The models carry the block's derates in their arcs, so the top level must
+  # not derate the model cell again.
+  set kept [string trimright $kept]
+  append kept "\nset_timing_derate -early -cell_delay 1.0 \[get_lib_cells */cdm\]"
+  append kept "\nset_timing_derate -late -cell_delay 1.0 \[get_lib_cells */cdm\]"
+  write_text $views/cdm_$mode.sdc "# $banner, mode $mode, at the block's pins\n$kept\n"
   exit
 }
 
@@ -312,17 +361,197 @@ if {$part eq "model"} {
   report_worst_slack -max
   report_worst_slack -min
   write_text $timing/latency_$corner.txt [format "clk %.1f\nring_clk %.1f\n" [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
+  write_pin_windows $timing/pins_database_$corner.txt $corner database
 
+  # inputs without their driver
+  # The top level times its own driver into the model's pins, so the arcs must
+  # leave out the BUFx2 of the constraints and keep only the slews that it
+  # gives. SDC cannot take a driving cell back, so the tool's own setter is
+  # called without a cell.
+  foreach port [all_inputs -no_clocks] {
+    set slews {}
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        lappend slews $edge $side [get_property $port slew_${side}_$edge]
+      }
+    }
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+    foreach {edge side slew} $slews {
+      set_input_transition -$edge -$side $slew $port
+    }
+  }
+
+  # Latest and earliest time of every data pin, by edge
+  proc pin_edges {} {
+    set inputs [all_inputs -no_clocks]
+    set times {}
+    foreach port [concat $inputs [all_outputs]] {
+      set direction [expr {[lsearch -exact $inputs $port] >= 0 ? "in" : "out"}]
+      foreach edge {rise fall} {
+        foreach side {max min} {
+          set values [path_times $port $direction $side $edge]
+          if {[llength $values] > 1} {
+            error "timing model: [get_full_name $port] is timed against more than one clock, which its arcs cannot tell apart"
+          }
+          if {[llength $values]} {
+            dict set times "[get_full_name $port] $edge $side" [lindex $values 0]
+          }
+        }
+      }
+    }
+    return $times
+  }
+
+  # derated and nominal timing
+  set derated [pin_edges]
+  with_output_to_variable report {
+    report_clock_latency -digits 5
+  }
+  set latencies {}
+  foreach line [split $report \n] {
+    regexp {^Clock (\S+)$} $line -> clock
+    regexp {^(rise|fall) -> } $line -> edge
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+      dict set latencies "$clock $edge" [list $early $late]
+    }
+  }
+  unset_timing_derate
+  set nominal [pin_edges]
+
+  # write_timing_model leaves out every derate, whatever the session sets, so
+  # the model is written from the nominal timing and corrected below.
   write_timing_model -library_name cdm_$corner -cell_name cdm $timing/cdm_$corner.lib.raw
-  set liberty [read_text $timing/cdm_$corner.lib.raw]
+  set model [read_text $timing/cdm_$corner.lib.raw]
   file delete $timing/cdm_$corner.lib.raw
+  if {![regexp {time_unit\s*: "1ps";} $model] || ![regexp {capacitive_load_unit \(1,fF\);} $model]} {
+    error "timing model: the corrections are in ps and fF, and the model is not"
+  }
+
+  # One delay table of an output arc, moved as a whole so that it gives the
+  # target time at the load of the pin
+  proc shift_table {index values load target} {
+    set loads [split [string map {" " ""} $index] ,]
+    set delays [split $values ,]
+    if {[llength $loads] < 2 || [llength $loads] != [llength $delays]} {
+      error "timing model: table ($index) cannot be moved"
+    }
+    for {set i 1} {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {incr i} {}
+    lassign [lrange $loads [expr {$i - 1}] $i] low high
+    lassign [lrange $delays [expr {$i - 1}] $i] below above
+    set at_load [expr {$below + ($above - $below) * ($load - $low) / ($high - $low)}]
+    set shifted {}
+    foreach delay $delays {
+      lappend shifted [format %.5f [expr {$delay + $target - $at_load}]]
+    }
+    return [join $shifted ,]
+  }
+
+  # arcs
+  # Setup and hold constraints move by what the derates add to the nominal
+  # timing of their pin and edge, which the model matches. Each clock to
+  # output arc is split into a late and an early arc, moved to the derated
+  # latest and earliest arrival at the load of the constraints. OpenSTA keeps
+  # only the first of two arcs of one kind between the same pins, so the early
+  # arc carries an sdf_cond to stay apart. The clock tree arcs take the derated
+  # latencies.
+  set liberty ""
+  set group {}
+  set corrections 0
+  set moved 0.0
+  foreach line [split [string trimright $model \n] \n] {
+    if {![llength $group]} {
+      if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+        set group [list $line]
+        continue
+      }
+      regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+      regexp {^\s*capacitance : ([0-9.]+);$} $line -> capacitance
+      append liberty $line\n
+      continue
+    }
+    lappend group $line
+    if {$line ne "$indent\}"} {
+      continue
+    }
+    if {![regexp {timing_type : (\w+);} [join $group \n] -> type]} {
+      error "timing model: an arc of $pin has no type"
+    }
+    switch $type {
+      setup_rising -
+      hold_rising {
+        set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+        foreach entry $group {
+          regexp {^\s*(rise|fall)_constraint\(} $entry -> edge
+          if {[regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $entry -> head value tail]} {
+            set key "$pin $edge $side"
+            if {![dict exists $derated $key] || ![dict exists $nominal $key]} {
+              error "timing model: no timed path for the $type arc of $pin ($edge)"
+            }
+            set shift [expr {[dict get $derated $key] - [dict get $nominal $key]}]
+            set moved [expr {max($moved, abs($shift))}]
+            set entry $head[format %.5f [expr {$value + ($side eq "max" ? -$shift : $shift)}]]$tail
+            incr corrections
+          }
+          append liberty $entry\n
+        }
+      }
+      rising_edge {
+        set load [expr {$capacitance + [sta::port_ext_pin_cap [get_ports $pin] max] * 1e15}]
+        foreach side {max min} {
+          set table ""
+          foreach entry $group {
+            if {[regexp {^\s*cell_(rise|fall)\(} $entry -> edge]} {
+              set table $edge
+            } elseif {[regexp {^\s*(rise|fall)_transition\(} $entry]} {
+              set table ""
+            }
+            regexp {^\s*index_1\("([^"]+)"\);$} $entry -> index
+            if {$table ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $entry -> head values tail]} {
+              set key "$pin $table $side"
+              if {![dict exists $derated $key]} {
+                error "timing model: no timed path for the clock to output arc of $pin ($table)"
+              }
+              set entry $head[shift_table $index $values $load [dict get $derated $key]]$tail
+              incr corrections
+            }
+            append liberty $entry\n
+            if {$side eq "min" && [regexp {^(\s*)related_pin} $entry -> inner]} {
+              append liberty "${inner}sdf_cond : \"early\";\n"
+            }
+          }
+        }
+      }
+      min_clock_tree_path -
+      max_clock_tree_path {
+        set column [expr {$type eq "min_clock_tree_path" ? 0 : 1}]
+        foreach entry $group {
+          regexp {^\s*cell_(rise|fall)\(} $entry -> edge
+          if {[regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $entry -> head value tail]} {
+            if {![dict exists $latencies "$pin $edge"]} {
+              error "timing model: no clock latency for the clock tree arc of $pin ($edge)"
+            }
+            set entry $head[format %.5f [lindex [dict get $latencies "$pin $edge"] $column]]$tail
+            incr corrections
+          }
+          append liberty $entry\n
+        }
+      }
+      default {
+        error "timing model: no correction for the $type arc of $pin"
+      }
+    }
+    set group {}
+  }
+  if {[llength $group] || !$corrections || $moved < 0.1} {
+    error "timing model: the derates were not carried into the model ($corrections tables, largest shift $moved ps)"
+  }
+  puts "timing model: $corrections tables corrected, constraints moved by up to [format %.1f $moved] ps"
+
   # The model's area is the cells' only. The top level places the whole die.
   if {[regsub {(cell \("cdm"\) \{\n\s*area : )[0-9.]+} $liberty "\\1[format %.3f [expr {$width * $height}]]" liberty] != 1} {
     error "timing model: no cell area to set"
   }
-  write_text $views/cdm_$corner.lib "/* $banner, corner $corner, mode func */\n$liberty"
-
-  write_pin_windows $timing/pins_database_$corner.txt $corner database
+  write_text $views/cdm_$corner.lib "/* $banner, corner $corner, mode func, derates carried in the arcs */\n$liberty"
   exit
 }
 

@@ -35,6 +35,7 @@ step final env CHECK_SETTINGS=flow/settings.tcl CHECK_ODB="$build/6_final.odb" C
   openroad -exit -no_splash scripts/check_floorplan.tcl
 
 step copies env CHECK_VIEWS="$build/views" openroad -exit -no_splash scripts/check_copies.tcl
+step views_model env CDM_BUILD="$build" tests/test_views_model.sh
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
