@@ -59,10 +59,10 @@ PLACE_INPUTS := flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_1_global.od
 SCAN_INPUTS := flow/scan.tcl flow/netlist.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_place.odb
 CHECK_SCAN_INPUTS := scripts/check_floorplan.tcl flow/netlist.tcl $(SETTINGS) $(BUILD)/5_scan.odb
 ROUTE_SETTINGS := $(SETTINGS) flow/settings_route.tcl
-CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/netlist.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/5_scan.odb $(LOGS)/check_scan.ok
+CTS_INPUTS := flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/netlist.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/5_scan.odb $(LOGS)/check_scan.ok
 GROUTE_INPUTS := flow/route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_1_cts.odb
 DROUTE_INPUTS := flow/detail.tcl $(ROUTE_SETTINGS) $(BUILD)/6_2_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/clock_leaves.tcl flow/netlist.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_3_route.odb
+ECO_INPUTS := flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/netlist.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS) $(BUILD)/6_3_route.odb
 FINISH_INPUTS := flow/finish.tcl $(ROUTE_SETTINGS) $(BUILD)/6_4_eco.odb
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE ; @$(STAMP)
@@ -120,8 +120,10 @@ $(BUILD)/6_2_grt.odb: $(STAMPS)/groute
 $(BUILD)/6_3_route.odb: $(STAMPS)/droute
 	$(OPENROAD) -exit -no_splash -threads $(ROUTE_THREADS) flow/detail.tcl > $(LOGS)/detail.log 2>&1 || (tail -20 $(LOGS)/detail.log; exit 1)
 
+# Each ECO pass extracts, repairs and routes in sessions of their own
+# (flow/eco.sh), so that the router's session holds no timing data.
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco
-	$(OPENROAD) -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	CDM_BUILD=$(BUILD) OPENROAD=$(OPENROAD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) flow/eco.sh > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	$(RUN_OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)

@@ -67,18 +67,44 @@ came out long and slow, mostly in the 89-register ``ring_clk`` tree, whose
 leaves are not clustered (20 sinks over 86 um in run ``frozen``). After
 the SRAMs are hung, every leaf net whose worst sink slew at SS (placement
 estimate, clock wires as M5) is above 55 ps is cut in two along its longer
-side, and the half farther from its driver gets a buffer of its own, of the
-same size, on the same parent net. This repeats up to four times. On the
+side. The half farther from its driver gets a clone of the leaf buffer on
+the same parent net, and both buffers move to the centres of the sinks that
+they keep, so neither drives its half over a long wire. This repeats up to
+four times. On the
 clock tree database of run ``frozen`` the estimate read 50 ps where the
 sign-off read 35 ps at TT, and 150 ps where it read 105 ps, so 55 ps at SS
 keeps the signed-off slews near 40 ps against the limit of 60 ps at TT.
 The ECO stage repeats the split on the extracted routes with a target of
-50 ps at SS, for leaves that the routes made slower than the estimate.
-There the buffer also moves to the centre of the sinks that it keeps, and a
-buffer left with one sink moves next to it. The tree stage's split does not
-move it yet, which left one ring leaf buffer 77 um from its only register
-(76.3 ps at TT in the closure run's second sign-off) and some split lane
-leaves behind long wires.
+50 ps at SS, for leaves that the routes made slower than the estimate, and
+a buffer left with one sink moves next to it. Until release 1.0 the tree
+stage's split left the first buffer where the tree had put it, which left
+one ring leaf buffer 77 um from its only register (76.3 ps at TT in the
+closure run's second sign-off) and some split lane leaves behind long
+wires. Both stages now share the split in ``flow/clock_leaves.tcl``.
+
+Lane branch balance
+-------------------
+
+The tree builder balances the six lane branches against the free tree, but
+not the leaves inside one branch. Its upper levels follow the lane's
+bounding box, and the registers of ``lane[0]`` and ``lane[5]`` lie in
+clusters around the bank ring, so some level-5 buffers came out 60 to
+80 um from the leaf buffers that they drive. On the clock tree database of
+the closure run the leaves of ``lane[5]`` arrived between 410 and 488 ps at
+SS, and the late ones were all behind such buffers. Sink clustering
+diameters of 20 and 30 um, a shorter buffer distance and splitting every
+slow clock net at any level were tried on the same placement, and each of
+them widened the spread (``lane[5]`` 117 to 161 ps) or moved whole branches
+by up to 200 ps.
+
+So after the leaf split, ``flow/clock_balance.tcl`` pads the early subtrees
+of each lane branch. It finds the latest register below every net of the
+branch (placement estimate at SS) and walks the branch from the gate down.
+A subtree whose latest register is more than 15 ps ahead of the branch's
+latest less 10 ps gets a BUFx4f in front of its driver, and the walk does
+not go below it. The rounds repeat until no subtree qualifies. On the
+closure run's placement this took 218 buffers in five rounds and left every
+lane within 25 ps (table under Skew).
 
 Scan order
 ----------
@@ -123,16 +149,37 @@ stage                      setup   hold     parasitics
 =========================  ======  =======  ==================================
 clock tree                 0 ps    15 ps    placement estimate
 global route               0 ps    15 ps    global routes
-ECO on the routed layout   10 ps   10 ps    extracted, as the sign-off reads
+ECO pass, repair           10 ps   10 ps    extracted, as the sign-off reads
+ECO, acceptance            5 ps    5 ps     extracted, after the pass's route
 =========================  ======  =======  ==================================
 
 The hold margin before routing covers the change from estimated to
 extracted parasitics, which moved single hold endpoints by up to 15 ps in
-run ``frozen``. The ECO stage works on the same extraction as the sign-off
-run, so its margins only cover its own rerouting of the nets it touches
-(a few picoseconds) and the difference between detailed routes of two
-runs. Run ``frozen`` ended at +0.2 ps of setup and -0.12 ps of hold without
-this stage, which is the case that the margins guard against.
+run ``frozen``.
+
+The ECO stage (``flow/eco.sh``) works in passes on the routed layout. A pass
+extracts the layout in a session of its own, reads the result in a timing
+session and stops there if setup and hold hold the acceptance margins at
+both corners, no pin is over its slew or load limit and no clock leaf is
+over 50 ps at SS. Otherwise it splits slow leaves and nets, repairs slew,
+setup and hold to the repair margins, legalizes the changed cells and gives
+the touched nets new guides. A third session, with no timing data, routes
+only those nets and keeps every other wire. The stage allows three repair
+passes and stops with an error if the fourth check still misses.
+
+Until release 1.0 the ECO removed every signal wire and routed the block
+again, so its repairs were judged on routes that it never saw. A clean
+build of release 1.0 lost setup that way (-4.8 ps before the ECO, -11.3 ps
+after it, where the closure run had come out at +12.2 ps). The acceptance check now reads the very routes that the
+stage hands on, so its margins need only cover the difference between the
+flow's extraction and the sign-off's, which was under 1 ps in the closure
+run, and a second build. Two runs of the detailed route on one global
+route database gave the same database bit for bit (run record "Rebuild
+run"), as did every stage before it, so a rebuild on this machine gives the
+same figures. We keep 5 ps, because the clean build of release 1.0 counted 46,367
+markers in the first iteration of the detailed route where the closure run
+had 46,548, from what its figures show to be an equal input, on a machine
+that we could not compare with this one.
 
 The fakeram views are typical only, so an SRAM's hold requirement (about
 50 ps) is the same at both corners while the data arrives faster at FF. The

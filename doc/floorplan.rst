@@ -268,8 +268,9 @@ target          script                  work                                    
                                         scan order by leaf, setup and hold
 ``groute``      ``flow/route.tcl``      global route, repair on the routes      ``6_2_grt.odb``
 ``droute``      ``flow/detail.tcl``     detailed route, fill                    ``6_3_route.odb``
-``eco``         ``flow/eco.tcl``        extraction, leaf split, slew, setup     ``6_4_eco.odb``
-                                        and hold repair, incremental route
+``eco``         ``flow/eco.sh``         passes of extraction, leaf split,       ``6_4_eco.odb``, ``6_4_eco.spef``
+                                        slew, setup and hold repair, and a
+                                        route of the touched nets
 ``finish``      ``flow/finish.tcl``     final database, netlist, GDS            ``6_final.odb``, ``6_final.gds``
 ==============  ======================  ======================================  =================================
 

@@ -1,4 +1,4 @@
-# Slew of a net's loads and load splitting, shared by the ECO stage
+# Slew of a net's loads and load splitting, shared by the clock tree and ECO stages
 
 proc leaf_slew {net} {
   set worst 0

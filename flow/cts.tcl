@@ -95,70 +95,15 @@ detailed_placement
 # slow leaves
 # The tree builder sizes leaves by load and diameter only. A leaf whose worst
 # sink slew at SS (placement estimate) is above the target is split in two
-# along its longer side, and the far half gets a buffer of its own on the same
-# parent net. The target leaves room for routing detours, which made the
-# signed-off slews up to a third higher than these estimates.
+# along its longer side. The far half gets a clone of the leaf buffer on the
+# same parent net, and both buffers move to the centres of their halves. The
+# target leaves room for routing detours, which made the signed-off slews up
+# to a third higher than these estimates.
 set ::clock_tree_built 1
 read_strict_sdc $root/constraints/cdm_func.sdc
 set_wire_rc -clock -layer $clock_wire_layer
 
-proc leaf_slew {net} {
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[llength $pin]} {
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} {
-          set worst $slew
-        }
-      }
-    }
-  }
-  return $worst
-}
-
-proc split_leaf {net name} {
-  global block
-  set driver [[$net getFirstOutput] getInst]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  if {[llength $sinks] < 2} {
-    return 0
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  lassign [centre_of $driver] driver_x driver_y
-  set middle [expr {[llength $sinks] / 2}]
-  set low [lrange $sinks 0 [expr {$middle - 1}]]
-  set high [lrange $sinks $middle end]
-  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  set leaf [odb::dbNet_create $block $name]
-  $leaf setSigType CLOCK
-  [iterm_of $buffer A] connect [[iterm_of $driver A] getNet]
-  [iterm_of $buffer Y] connect $leaf
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $leaf
-    set sum_x [expr {$sum_x + [lindex $sink 1]}]
-    set sum_y [expr {$sum_y + [lindex $sink 2]}]
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  return 1
-}
+source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 
 set split 0
 for {set round 0} {$round <= $leaf_split_rounds} {incr round} {
@@ -189,6 +134,33 @@ for {set round 0} {$round <= $leaf_split_rounds} {incr round} {
   detailed_placement
 }
 puts "clock nets split: $split"
+
+# lane branch balance
+# The tree builder balances the lane branches against each other but leaves
+# up to 80 ps between the leaves of one branch (lane[5] in the closure run),
+# where its upper levels fan out unevenly around the bank ring. Early
+# subtrees get a pad buffer in front of them until every leaf of the branch
+# is within the tolerance of its latest one.
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+set pad_master [[ord::get_db] findMaster $lane_pad_buffer]
+set pads 0
+for {set round 0} {$round < $lane_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[regexp $lane_gate_pattern [$inst getName] -> lane]} {
+      incr padded [balance_branch [[$inst findITerm GCLK] getNet] $lane_balance_tolerance $lane_pad_step \
+        $pad_master clkpad_${round}]
+    }
+  }
+  puts "balance round $round: $padded pads"
+  incr pads $padded
+  if {!$padded} {
+    break
+  }
+  detailed_placement
+}
+puts "lane pad buffers: $pads"
 
 # scan chains by leaf
 source [file join [file dirname [file normalize [info script]]] scan_order.tcl]

@@ -1,24 +1,18 @@
-# Repair of cdm on its routed layout, with extracted parasitics
+# One ECO pass on the routed layout of cdm, with its extracted parasitics
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-read_db $build/6_3_route.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_corner_timing
 set reports $build/reports
 set block [ord::get_db_block]
 
-# extraction
-# The kit's rules hold one process corner, so one extraction serves both
-# corners. Each corner reads the file by name, because a single read leaves
-# the fast corner's hold a few picoseconds off the sign-off figure.
-proc extract_routes {spef} {
-  global platform timing_corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $timing_corners {
-    read_spef -corner $corner $spef
-  }
+# The extraction comes from a session of its own, and each corner reads it
+# by name, because a single read leaves the fast corner's hold a few
+# picoseconds off the sign-off figure.
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc report_routed {prefix} {
@@ -30,10 +24,15 @@ proc report_routed {prefix} {
     report_check_types -scenes $corner -max_slew -max_capacitance -violators
   }
 }
+report_routed $::env(ECO_REPORT)
 
-define_process_corner -ext_model_index 0 X
-extract_routes $build/6_4_eco_routed.spef
-report_routed $reports/eco_routed
+proc worst_slack_ps {side} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
 
 # snapshot
 # Nets whose pins change, or whose cells move or change size, lose their
@@ -60,7 +59,6 @@ foreach net [$block getNets] {
 # routes a leaf can still come out slow (the ring clock's long leaves), so
 # any leaf over the target at SS is split once more here. The target leaves
 # the signed-off slew at TT below its limit of 60 ps.
-set clock_slew_target 50
 source [file join [file dirname [file normalize [info script]]] netlist.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 set slow {}
@@ -79,6 +77,29 @@ foreach sta_net [get_nets -of_objects [all_registers -clock_pins]] {
     lappend slow $net
     puts [format "slow clock leaf %s: %.1f ps" [$net getName] $slew]
   }
+}
+
+# acceptance
+# The pass ends here when the extracted timing holds the stage's acceptance
+# margins, which lie below the repair margins so that a repair that loses a
+# few picoseconds to its own reroute needs no second pass.
+set setup_worst [worst_slack_ps max]
+set hold_worst [worst_slack_ps min]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
+puts [format "ECO check: setup %.2f ps, hold %.2f ps, %d slew or load violations, %d slow clock leaves" \
+  $setup_worst $hold_worst $electrical [llength $slow]]
+set handle [open $::env(ECO_STATUS) w]
+if {$setup_worst >= $eco_accept_setup && $hold_worst >= $eco_accept_hold && !$electrical && ![llength $slow]} {
+  puts $handle met
+  close $handle
+  exit
+}
+puts $handle missed
+close $handle
+if {$::env(ECO_LAST)} {
+  error "the ECO passes end short of the acceptance margins (setup $eco_accept_setup ps, hold $eco_accept_hold ps)"
 }
 
 # repair
@@ -157,7 +178,12 @@ foreach inst [$block getInsts] {
     incr changed_count
   }
 }
-set touched 0
+
+# touched nets
+# Only the nets whose pins changed, or whose cells moved or changed size,
+# lose their wires. The incremental global route gives them new guides and
+# keeps those of every other net.
+set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -172,47 +198,32 @@ foreach net [$block getNets] {
       }
     }
   }
-  incr touched $dirty
-}
-puts "ECO: $changed_count cells new, moved or resized, $touched nets touched"
-
-# rip-up
-# The detailed router routes every net that has guides again, and a wire
-# left in place then collides with its own new route (5.5 million markers
-# in the first iteration of the closure run's first ECO, which then
-# crashed). So every signal wire is removed and the block is routed again
-# on the guides of the incremental global route.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$dirty} {
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+puts "ECO: $changed_count cells new, moved or resized, [llength $touched] nets touched"
 
-# route
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
   error "the incremental global route of the ECO overflows, see $reports/congestion_eco.rpt"
 }
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "router violations $violations"
 
-# fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supplies
-
-# The database is written before the extraction below, which drops the
-# router's patches from the wires (in the closure run's first sign-off, 22
-# shapes of the database were missing from the GDS).
-write_db $build/6_4_eco.odb
-
-# timing after the ECO
-extract_routes $build/6_4_eco.spef
-report_routed $reports/eco
+# The router skips a touched net that has no guides without a word.
+foreach net $touched {
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    error "touched net [$net getName] has no guides"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isWireOrdered]} {
+    error "net [$net getName] has wires rewritten by an extraction in this session"
+  }
+}
 lassign [flavour_share SLVT] slvt cells
 puts [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-if {$violations} {
-  error "$violations routing violations remain, see $reports/eco_drc.rpt"
-}
+write_db $::env(ECO_REPAIRED).part
+file rename -force $::env(ECO_REPAIRED).part $::env(ECO_REPAIRED)

@@ -31,6 +31,13 @@ set leaf_split_rounds 4
 set lane_gate_pattern {^lane\\?\[(\d+)\\?\]\.u_gate\.u_icg$}
 set hold_margin 15
 
+# Lane branches are padded to within 10 ps of their latest leaf, one BUFx4f
+# (about 15 ps at SS) at a time (clock tree notes, section Skew budget).
+set lane_pad_buffer BUFx4f_ASAP7_75t_[flavour_tag [lindex $flavours 0]]
+set lane_pad_step 15
+set lane_balance_tolerance 10
+set lane_balance_rounds 6
+
 # Setup repair is capped. While the RTL still misses the slow corner by
 # hundreds of picoseconds, an open-ended repair runs for hours and its gains
 # are thrown away with the next netlist.
@@ -55,13 +62,18 @@ set crossbar_pattern {^u_xbar\.}
 set route_iterations 64
 
 # ECO on the routed layout
-# Margins are derived in the clock tree notes (section Margins): the ECO's
-# own rerouting moves slack by a few picoseconds, and sign-off must stay
-# non-negative on a rerun.
+# Margins are derived in the clock tree notes (section Margins). A pass
+# repairs to the repair margins and ends once the extracted timing holds
+# the acceptance margins, within a limit of passes. The clock leaf target
+# at SS leaves the signed-off slew at TT below its limit of 60 ps.
+set eco_passes 3
 set eco_slew_margin 15
 set eco_cap_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 10
+set eco_accept_setup 5
+set eco_accept_hold 5
+set clock_slew_target 50
 
 # The filler must match the flavour of its neighbours (DPL-0050), so every
 # flavour brings its own decaps and fillers.

@@ -332,6 +332,19 @@ foreach key [lsort -dictionary [dict keys $by_branch]] {
 }
 add_line ""
 
+# Skew inside a lane branch has a budget of its own in the clock tree notes,
+# because the lane's pipeline paths never leave the branch.
+add_line "skew within each lane branch (ps)"
+add_line [format "%-8s %8s %8s %8s %8s %8s %8s %8s" branch sinks spread pairs min p1 p99 max]
+foreach key [lsort -dictionary [dict keys $groups {lane\[*}]] {
+  set arrivals [lsort -real [dict get $groups $key]]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set sorted [lsort -real [dict get $by_branch [list $key $key]]]
+  add_line [format "%-8s %8d %8.1f %8d %8.1f %8.1f %8.1f %8.1f" $key [llength $arrivals] $spread \
+    [llength $sorted] [lindex $sorted 0] [percentile $sorted 0.01] [percentile $sorted 0.99] [lindex $sorted end]]
+}
+add_line ""
+
 set latest [lreverse [lrange $ranked end-19 end]]
 set earliest {}
 foreach entry $ranked {
