@@ -25,6 +25,10 @@ SETTINGS := flow/settings.tcl flow/helpers.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 RUN_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
+# Each stage appends its wall time and peak memory to logs/usage.txt.
+USAGE = /usr/bin/time -a -o $(LOGS)/usage.txt -f '$(notdir $@) %e s %M kB'
+export USAGE_FILE = $(LOGS)/usage.txt
+
 .PHONY: synth floorplan pdn place scan cts groute droute eco finish signoff ci-flow ci picture test clean
 
 synth: $(BUILD)/1_synth.v
@@ -81,11 +85,11 @@ $(STAMPS)/finish: $(FINISH_INPUTS) FORCE ; @$(STAMP)
 
 # stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth | $(LOGS)
-	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	$(USAGE) $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	cat $(BUILD)/reports/synth_flavours.txt
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(RUN_OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	$(USAGE) $(RUN_OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 $(LOGS)/check_floorplan.ok: $(STAMPS)/check_floorplan
 	CHECK_SETTINGS=flow/settings.tcl CHECK_ODB=$(BUILD)/2_floorplan.odb CHECK_LEVEL=floorplan $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
@@ -93,16 +97,16 @@ $(LOGS)/check_floorplan.ok: $(STAMPS)/check_floorplan
 	touch $@
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
-	$(RUN_OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
+	$(USAGE) $(RUN_OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
 
 $(BUILD)/4_1_global.odb: $(STAMPS)/global
-	CDM_PLACE_PART=global $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
+	CDM_PLACE_PART=global $(USAGE) $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
-	CDM_PLACE_PART=detail $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	CDM_PLACE_PART=detail $(USAGE) $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 
 $(BUILD)/5_scan.odb: $(STAMPS)/scan
-	$(RUN_OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || (tail -20 $(LOGS)/scan.log; exit 1)
+	$(USAGE) $(RUN_OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || (tail -20 $(LOGS)/scan.log; exit 1)
 
 $(LOGS)/check_scan.ok: $(STAMPS)/check_scan
 	CHECK_SETTINGS=flow/settings.tcl CHECK_ODB=$(BUILD)/5_scan.odb CHECK_LEVEL=scan $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_scan.log 2>&1 \
@@ -110,15 +114,15 @@ $(LOGS)/check_scan.ok: $(STAMPS)/check_scan
 	touch $@
 
 $(BUILD)/6_1_cts.odb: $(STAMPS)/cts
-	$(RUN_OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	$(USAGE) $(RUN_OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 
 $(BUILD)/6_2_grt.odb: $(STAMPS)/groute
-	$(RUN_OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	$(USAGE) $(RUN_OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 
 # The detailed router runs on its own thread count, which fixes its result and
 # bounds its memory (see the floorplan notes, section Power grid).
 $(BUILD)/6_3_route.odb: $(STAMPS)/droute
-	$(OPENROAD) -exit -no_splash -threads $(ROUTE_THREADS) flow/detail.tcl > $(LOGS)/detail.log 2>&1 || (tail -20 $(LOGS)/detail.log; exit 1)
+	$(USAGE) $(OPENROAD) -exit -no_splash -threads $(ROUTE_THREADS) flow/detail.tcl > $(LOGS)/detail.log 2>&1 || (tail -20 $(LOGS)/detail.log; exit 1)
 
 # Each ECO pass extracts, repairs and routes in sessions of their own
 # (flow/eco.sh), so that the router's session holds no timing data.
@@ -126,7 +130,7 @@ $(BUILD)/6_4_eco.odb: $(STAMPS)/eco
 	CDM_BUILD=$(BUILD) OPENROAD=$(OPENROAD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) flow/eco.sh > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
-	$(RUN_OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+	$(USAGE) $(RUN_OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 
 # Sign-off runs the signoff tool over the whole build and the project's own
 # checks. The tool's configuration names build/cdm, so this target serves only

@@ -9,23 +9,26 @@ logs=$build/logs
 rm -rf "$work"
 mkdir -p "$work" "$build/reports"
 
+# Each session appends its wall time and peak memory to the stage's usage file.
+usage="/usr/bin/time -a -o $USAGE_FILE -f"
+
 input=$build/6_3_route.odb
 pass=1
 while :; do
   last=$([ "$pass" -gt "$passes" ] && echo 1 || echo 0)
   EXTRACT_ODB=$input EXTRACT_SPEF=$work/pass_$pass.spef \
-    $OPENROAD -exit -no_splash -threads "$THREADS" flow/extract.tcl > "$logs/eco_extract_$pass.log" 2>&1 \
+    $usage "eco extract $pass %e s %M kB" $OPENROAD -exit -no_splash -threads "$THREADS" flow/extract.tcl > "$logs/eco_extract_$pass.log" 2>&1 \
     || { tail -20 "$logs/eco_extract_$pass.log"; exit 1; }
   ECO_INPUT=$input ECO_SPEF=$work/pass_$pass.spef ECO_REPORT=$build/reports/eco_pass_$pass \
     ECO_STATUS=$work/pass_$pass.status ECO_REPAIRED=$work/pass_${pass}_repaired.odb ECO_LAST=$last \
-    $OPENROAD -exit -no_splash -threads "$THREADS" flow/eco.tcl > "$logs/eco_pass_$pass.log" 2>&1 \
+    $usage "eco timing $pass %e s %M kB" $OPENROAD -exit -no_splash -threads "$THREADS" flow/eco.tcl > "$logs/eco_pass_$pass.log" 2>&1 \
     || { tail -20 "$logs/eco_pass_$pass.log"; exit 1; }
   grep '^ECO check' "$logs/eco_pass_$pass.log"
   if [ "$(cat "$work/pass_$pass.status")" = met ]; then
     break
   fi
   ECO_REPAIRED=$work/pass_${pass}_repaired.odb ECO_ROUTED=$work/pass_${pass}_routed.odb \
-    $OPENROAD -exit -no_splash -threads "$ROUTE_THREADS" flow/eco_route.tcl > "$logs/eco_route_$pass.log" 2>&1 \
+    $usage "eco route $pass %e s %M kB" $OPENROAD -exit -no_splash -threads "$ROUTE_THREADS" flow/eco_route.tcl > "$logs/eco_route_$pass.log" 2>&1 \
     || { tail -20 "$logs/eco_route_$pass.log"; exit 1; }
   input=$work/pass_${pass}_routed.odb
   pass=$((pass + 1))
