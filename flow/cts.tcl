@@ -179,8 +179,9 @@ repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_i
 repair_timing -hold -hold_margin $hold_margin
 
 # legalization
+# No mirroring pass here. On ties it flipped two cells differently in two
+# runs of this stage on one database, which made every later stage differ.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
