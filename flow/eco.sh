@@ -27,9 +27,23 @@ while :; do
   if [ "$(cat "$work/pass_$pass.status")" = met ]; then
     break
   fi
-  ECO_REPAIRED=$work/pass_${pass}_repaired.odb ECO_ROUTED=$work/pass_${pass}_routed.odb \
-    $usage "eco route $pass %e s %M kB" $OPENROAD -exit -no_splash -threads "$ROUTE_THREADS" flow/eco_route.tcl > "$logs/eco_route_$pass.log" 2>&1 \
-    || { tail -20 "$logs/eco_route_$pass.log"; exit 1; }
+
+  # A route that stops on a pin without access (DRT-1231) runs again with
+  # that pin's net ripped up, a few times at most.
+  pins=
+  try=1
+  until ECO_REPAIRED=$work/pass_${pass}_repaired.odb ECO_ROUTED=$work/pass_${pass}_routed.odb ECO_RIPUP_PINS=$pins \
+    $usage "eco route $pass.$try %e s %M kB" $OPENROAD -exit -no_splash -threads "$ROUTE_THREADS" flow/eco_route.tcl \
+    > "$logs/eco_route_$pass.$try.log" 2>&1; do
+    pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$logs/eco_route_$pass.$try.log" | head -1)
+    if [ -z "$pin" ] || [ "$try" -ge 4 ]; then
+      tail -20 "$logs/eco_route_$pass.$try.log"
+      exit 1
+    fi
+    echo "ECO route $pass.$try: no access point at $pin, routing again"
+    pins="$pins $pin"
+    try=$((try + 1))
+  done
   input=$work/pass_${pass}_routed.odb
   pass=$((pass + 1))
 done
