@@ -308,14 +308,26 @@ arrival spread over all registers           80 ps       under 10% of the cycle
 pairs, 1st and 99th percentile              -35, +60 ps about 5,500 pairs need hold
                                                         work, most behind logic
 SRAM clock pins against the free flops      40 ps       SRAM inputs need no buffers
+spread within each lane branch              30 ps       the lane's pipeline paths
+                                                        stay inside its branch
 scan hops between clock leaves              2,000       one hop a leaf at most
 ==========================================  ==========  ============================
+
+The lane budget has a row of its own because the critical paths of the
+block run inside one lane, through its measurement unit, and never leave
+the branch. The skew script reports each branch's spread and its pairs in
+a section of its own (skew within each lane branch). The pads of section
+Lane branch balance hold every branch to about 25 ps, which leaves the
+tree some room for the routes, since the final database read up to 11 ps
+more spread in a lane than the tree database in run ``frozen``.
 
 The closure run (run record "Closure run") measured 78.4 ps of spread,
 -31.3 and +59.2 ps at the 1st and 99th percentile, 39.2 ps over the SRAM
 pins and 1,926 hops between leaves on its clock tree database, with 6,268
 hold buffers against 13,033 in run ``frozen``. The widest branch is still
 ``lane[5]`` (77.4 ps), whose registers spread over the east half of the ring.
+With the lane pads, the same placement gives 64.0 ps over all registers and
+19.6 to 24.8 ps within the lanes (run record "Rebuild run").
 
 TT was not measured. The SS and FF SPEF files of run ``frozen`` hold the
 same extraction, so the final figures differ between corners by the cell

@@ -78,9 +78,91 @@ spread, ``lane[5]``             77.4 ps         24.4 ps
 pairs within a lane, worst      -52.3, +50.0    -23.4, +22.1
 lane pad buffers                0               218
 hold buffers at the tree        4,346           4,445
-setup after the tree            +0.4 ps         -4.9 ps
+setup after the tree            0.0 ps          -2.3 ps
 ==============================  ==============  ==============
 
 The trials of other tree settings that led to the pads ran on the same
 scan database with a study script that is not part of the flow, and their
 figures are quoted in the clock tree notes only.
+
+Two more runs of the stage without the mirroring pass, on the same scan
+database, gave equal databases (sha256 f064a75d...), with 218 pad buffers,
+4,445 hold buffers and -4.88 ps of setup after repair in both.
+
+With the pads the clock tree and global route stages end with less setup
+slack than before (-2.3 ps after the tree and -7.8 ps after the repair on
+the global routes, against 0.0 and -0.95 ps in the closure run). The worst
+paths run inside the measurement units, where the unbalanced leaves of the
+closure run had happened to give their capture registers a later clock.
+The ECO takes the difference up.
+
+ECO
+===
+
+Why the kept wires failed
+-------------------------
+
+A study of OpenROAD's ECO route on the platform's small example design
+found the cause of the closure run's first ECO, which had kept the wires of
+untouched nets and then crashed with 5.5 million markers.
+``extract_parasitics`` rewrites every signal wire in memory and drops the
+router's patches. That ECO extracted and routed in one session, so the
+router found rewritten wires everywhere and repaired them. With the
+extraction in a session of its own, which never writes a database, the
+router kept the wires of untouched nets. The global route guides of every
+net are in the routed database, and ``global_route -start_incremental``
+takes them from there. The study also showed that a touched net without
+guides is skipped by the router with no message, so the stage checks for
+that and for ``design_is_routed`` after the route.
+
+The stage
+---------
+
+``flow/eco.sh`` runs passes of three sessions: extraction
+(``flow/extract.tcl``), timing check and repair (``flow/eco.tcl``), and the
+route of the touched nets without timing data (``flow/eco_route.tcl``). A
+pass ends at the check when the extracted timing holds the acceptance
+margins (5 ps setup and hold, no slew or load violation, no clock leaf over
+50 ps at SS), and repairs to 10 ps otherwise (clock tree notes, section
+Margins).
+
+On the closure run's routed database the first pass repaired 136 cells and
+touched 297 nets, and its route kept every other wire:
+
+==========================================  ==============  ==============
+figure (flow's extraction)                  before          after one pass
+==========================================  ==============  ==============
+setup at SS                                 -3.74 ps        +6.83 ps
+hold                                        +2.42 ps        +7.98 ps
+slew or load violations (both corners)      41              0
+clock leaves over 50 ps at SS               2               0
+router markers, first iteration             --              1,029
+router iterations to none                   --              6
+==========================================  ==============  ==============
+
+The repair had aimed at +10 ps and the route of the touched nets took
+3.2 ps of it back, so the check accepted the result after one pass.
+
+The pass was run twice on that database. The extraction files differed only
+in their date line and the repaired databases were equal (sha256
+36fccc54...). The route of the second one was not run, because it needs
+39 GB and the machine was routing the rebuild at the time.
+
+Memory and time
+===============
+
+=====================================  ==========  ==========  =============
+session                                threads     time        peak memory
+=====================================  ==========  ==========  =============
+detailed route                         12          56 min      38.7 GB
+ECO extraction                         4           1.2 min     0.9 GB
+ECO timing check and repair            4           7 min       6.6 GB
+ECO route of 297 nets                  12          35 min      39.6 GB
+=====================================  ==========  ==========  =============
+
+The ECO's route no longer holds timing data, but its peak is that of the
+detailed route, because the router's first iteration sweeps the whole die
+and its memory grows through it as in a full route. Both stay within
+40 GB. The stages now write their time and peak memory to
+``logs/usage.txt``, so the release build will give the figures of every
+stage.

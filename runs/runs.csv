@@ -24,3 +24,8 @@ closure,ECO 3,10.6,0,6.6,0,0,42123,157505,0.60,database written before the secon
 closure,ECO 4,12.2,0,7.2,0,0,42124,157510,0.60,signal splits after repair_design on unchanged nets only; lone ring leaf buffer moved to its register; no slew pin over 320 ps in the flow's extracted timing (worst 275.7 ps); router 0 violations after 8 iterations
 closure,final sign-off,12.2,0,8.0,0,0,42124,157510,0.60,whole run both modes on the fourth ECO's database: SIGNOFF PASS (30 passed); drop VDD 1.48% VSS 1.39%; clock slew 51.6 ps; worst slew 275.7 ps; 135.0 mW; own checks 6 of 6
 closure,release sign-off,12.2,0,8.0,0,0,42124,157510,0.60,signoff run --release on commit 0692e2f: SIGNOFF PASS (31 passed; record 19 of 19 within bounds); release 1.0
+rebuild,clock tree,-2.3,-3,12.7,,0,42105,157364,0.60,new build folder; stages before it equal to the closure run's bit for bit; 218 lane pad buffers; lane spread 19.6 to 24.8 ps at SS; 4445 hold buffers
+rebuild,global route,-7.8,-11,14.5,0,,42146,157752,0.60,repair on the global routes; first route -87.4 ps
+rebuild,detailed route,,,,0,0,,157752,0.60,45863 markers after the first iteration and none after the sixth; 56 min on 12 threads
+closure,detailed route repeat,,,,0,0,,,0.60,second route of the closure run's global route database: equal database (sha256) and markers per iteration; 56 min; 38.7 GB
+closure,ECO pass study,6.8,0,8.0,0,0,,,0.60,one pass of the new ECO stage on the closure run's routed database: 136 cells and 297 nets touched; route of those nets kept every other wire; 35 min; 39.6 GB

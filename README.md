@@ -20,13 +20,13 @@ profile store (east) sit beside their ports.
 
 ## Targets and results
 
-The figures come from the final database of the closure run
-(`runs/closure.rst`, fourth ECO) and its whole sign-off run, `make signoff`
-with both modes on commit 2f23f50, which ended SIGNOFF PASS and whose
-figures are recorded in `runs/signoff.csv`. The bench, coverage and mutant
-figures come from the same run.
+The figures below are those of release 1.0, recorded on the closure run's
+final database (`runs/closure.rst`, fourth ECO), whose whole sign-off run,
+`make signoff` with both modes on commit 2f23f50, ended SIGNOFF PASS with
+the figures in `runs/signoff.csv`. A clean build of the same commit does
+not reproduce them (section Status).
 
-| target (specification) | measured | check |
+| target (specification) | release 1.0 | check |
 |---|---|---|
 | site rate at least 80% of LANES/16 | 97.33% | `bench`, run `workload` |
 | bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `bench`, run `latency` |
@@ -44,17 +44,31 @@ figures come from the same run.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of the closure run's
-final database ended SIGNOFF PASS (30 checks passed, and frozen, antenna,
-levels and record had nothing to judge), and the project's own checks of
-`make signoff` passed on the same build. `signoff/pending` is empty. The
-RTL is frozen at commit 8071f69 (specification, section RTL freeze and
-outline).
+Release 1.0 (commit 0692e2f, tag `release-1.0`) is **not reproducible**.
+It was signed off on a build folder carried through four ECO passes, and a
+clean build of its commit with an empty build folder missed setup by
+11.3 ps at SS (SIGNOFF FAIL on `slack`, `rebuilt` and `record`; hold was
++7.7 ps and every other check passed). Release 1.0.1 replaces it. Its
+flow changes are in place and are recorded in `runs/rebuild.rst`:
 
-Release 1.0 is commit 0692e2f: `make finish` and `make views` from the
-committed flow, the recording sign-off run above, and `signoff run
---release` on the same tree, which ended SIGNOFF PASS under the release
-bars with 31 checks passed (record in `runs/release-1.0.rst`).
+- Every stage up to the detailed route repeats bit for bit on this machine
+  at the pinned thread counts; the clock tree stage no longer runs the
+  mirroring pass, which broke ties differently from run to run.
+- Each lane clock branch is padded to within 25 ps of its latest leaf at SS
+  (77 ps in `lane[5]` before), and the tree stage's leaf split moves both
+  buffers.
+- The ECO works in passes that extract, repair and route only the touched
+  nets in sessions of their own, and ends when the extracted timing of the
+  routed result holds its acceptance margins (clock tree notes, section
+  Margins).
+- The Liberty models carry the block's derates and must agree with its own
+  timing within 5 ps, never optimistic by more than 2 ps
+  (`make views` fails otherwise).
+
+Release 1.0.1 itself, one `make signoff` from a clean checkout and an empty
+build folder, its recording run and its release run, has not been run yet,
+so nothing after release 1.0 is signed off. The RTL is frozen at commit
+8071f69 (specification, section RTL freeze and outline).
 
 ## Hand-off views
 
@@ -69,6 +83,12 @@ timing model against the block's own timing, and the power and drop of one
 copy. `scripts/check_copies.tcl` places eight copies from the views on the
 chip's bump grid and checks overlap, bumps, tracks and the ring chain;
 `tests/test_check_copies.sh` shows it failing on four broken plans.
+
+The committed views are still those of release 1.0's database, written
+before the models carried the derates, so `rebuilt` fails on any new build
+until they are renewed from it. They must be copied from the same
+`make views` that the sign-off run compares, because an extraction of our
+own and the sign-off's differ by about 2 ps.
 
 ## Layout of the repository
 
@@ -118,7 +138,12 @@ installs pytest if it is missing and calls it.
 Each stage writes its checkpoint under `build/cdm/` (not part of the
 repository) and reruns only when the content of its inputs changes, so a
 build folder brought back under a fresh checkout is reused. The detailed
-route and the ECO stage run on 12 threads, the other stages on 8.
+route and the ECO's route run on 12 threads, the other stages on 8, and
+each stage appends its wall time and peak memory to
+`build/cdm/logs/usage.txt`. The ECO stage (`flow/eco.sh`) runs up to three
+passes of extraction, repair and route of the touched nets, each in a
+session of its own, and stops with an error if the fourth check of the
+extracted timing still misses its acceptance margins.
 `make signoff` builds what is missing up to the views and then runs
 `signoff run signoff/cdm.toml` (every check, modes `func` and `shift`) and
 the project's own checks on the same build:
@@ -130,6 +155,7 @@ the project's own checks on the same build:
 | floorplan | `scripts/check_floorplan.tcl` | start utilization, aspect, macros, pins and keep-outs of the floorplan |
 | final | `scripts/check_floorplan.tcl` | SLVT share at most 32% of cells, routing layers, supplies of the final database |
 | copies | `scripts/check_copies.tcl` | eight copies from the views on the bump grid: no overlap, supply pins under their own bumps, pins on tracks, ring chain in budget |
+| timing model | `tests/test_views_model.sh` | the views' table check accepts the build's model figures and refuses five doctored ones (optimistic or over 5 ps apart) |
 
 `SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`, and
 `SIGNOFF_RELEASE=1 make signoff` applies the release bars, under which an
@@ -143,26 +169,30 @@ studies for the floorplan and clock tree notes, not checks.
 
 ## Open items
 
-- The ECO's own route peaks at 44.3 GB, 6 GB over the detailed route stage,
-  because its session still holds the timing data; routing in a fresh
-  session would bring it down.
-- The lane clock branches keep their spread (`lane[5]` 77 ps at SS). The
-  tree stage's leaf split leaves the first buffer where the tree put it, so
-  in some branches it drives its split buffers over long wires (up to
-  188 ps of slew at their inputs on the layout of the second ECO, inside
-  the 320 ps limit but adding latency). The ECO's split moves that buffer,
-  the tree stage's does not yet.
+- Release 1.0.1 has not been built, recorded or released yet (section
+  Status).
+- The routers' memory is close to the machine's: the detailed route peaks
+  at 38.7 GB and the ECO's route session, which holds no timing data, at
+  39.6 GB, both on 12 threads. Most of it builds up through the first
+  iteration, which sweeps the whole die even when only the ECO's nets are
+  routed; we have not traced it further.
+- A clean build of release 1.0 counted 46,367 router markers in the first
+  iteration where the closure run had 46,548, from what its figures show to
+  be an equal input. Two routes here are equal bit for bit, and the cause
+  of that difference is not known.
 - Power is 135 mW a copy, of which 76 mW are the stub SRAM views' clock-pin
   energy, charged every cycle; gating the SRAM clocks would need an RTL
   change, which was not made.
-- The timing models leave out the block's 5% derates and differ from its own
-  timing by up to 37 ps (integration notes, section Timing model).
-- The committed Liberty views differ by about 2 ps between an extraction of
-  our own and the sign-off's, so they must be rebuilt from the same source.
+- The timing models rely on three internals of this OpenROAD version
+  (clearing a driving cell, a port's pin load and the text of the latency
+  report), and their delay tables keep the nominal slope against load, so
+  they are exact at the 5 fF of the constraints and about 5% optimistic on
+  the added delay of a larger load (integration notes, section Timing
+  model).
 - Mutants left alive: a clock inversion on a profile SRAM and the ingest's
   tile-start test, which no port shows (test plan, section Mutants).
 - The four-state check simulates the Yosys elaboration of the RTL in Icarus,
   because Icarus does not parse several SystemVerilog forms of the RTL.
 - `flow/scan_order.tcl` repeats the nearest-neighbour walk of the scan
-  stage, and `flow/clock_leaves.tcl` the leaf split of the clock tree stage;
-  merging them changes stage inputs and reruns the flow from the scan stage.
+  stage; merging them changes stage inputs and reruns the flow from the
+  scan stage.
