@@ -148,6 +148,37 @@ in their date line and the repaired databases were equal (sha256
 36fccc54...). The route of the second one was not run, because it needs
 39 GB and the machine was routing the rebuild at the time.
 
+The rebuild's ECO
+-----------------
+
+The rebuild ran the stage on its own routed database (the clock tree stage
+of commit a5c46bf, still with the mirroring pass). Its first check read:
+
+.. code-block:: text
+
+   ECO check: setup -10.06 ps, hold -31.12 ps, 35 slew or load violations, 1 slow clock leaves
+   ECO: 74 cells new, moved or resized, 143 nets touched
+
+The hold miss is ``scan_in[8]`` to ``dbg_bank[2]``, an input port straight
+into a scan input, and the worst setup path runs inside ``lane[3]``'s
+measurement unit (``left_rising`` to ``edge_high[9]``) through an OR3x1
+that drives a long wire at 170 ps of slew. The route of the touched nets
+stopped at 90% of its first iteration on DRT-1231, at the scan enable pin
+of ``u_collect.rob_cd[86]``, whose net the ECO had not touched. The stage
+now routes again with the nets of such pins ripped up, and the second try
+went past that point. It took 32 min and peaked at 42.5 GB, over the 40 GB
+that the stages are held to, against 38.9 GB for the try that stopped.
+The check after the pass accepted it:
+
+.. code-block:: text
+
+   ECO check: setup 10.52 ps, hold 7.36 ps, 0 slew or load violations, 0 slow clock leaves
+   ECO accepted after 1 repair passes
+
+The finish stage, the views and the sign-off of this database were not run
+in this session. It is not the release candidate either, since its clock
+tree stage still had the mirroring pass.
+
 Memory and time
 ===============
 
@@ -158,11 +189,13 @@ detailed route                         12          56 min      38.7 GB
 ECO extraction                         4           1.2 min     0.9 GB
 ECO timing check and repair            4           7 min       6.6 GB
 ECO route of 297 nets                  12          35 min      39.6 GB
+ECO route of 143 nets, rebuild, 2nd    12          32 min      42.5 GB
 =====================================  ==========  ==========  =============
 
 The ECO's route no longer holds timing data, but its peak is that of the
 detailed route, because the router's first iteration sweeps the whole die
-and its memory grows through it as in a full route. Both stay within
-40 GB. The stages now write their time and peak memory to
+and its memory grows through it as in a full route. The detailed route and
+the first ECO route stay within 40 GB, and the rebuild's second ECO route
+did not (42.5 GB). The stages now write their time and peak memory to
 ``logs/usage.txt``, so the release build will give the figures of every
 stage.

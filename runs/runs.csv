@@ -29,3 +29,4 @@ rebuild,global route,-7.8,-11,14.5,0,,42146,157752,0.60,repair on the global rou
 rebuild,detailed route,,,,0,0,,157752,0.60,45863 markers after the first iteration and none after the sixth; 56 min on 12 threads
 closure,detailed route repeat,,,,0,0,,,0.60,second route of the closure run's global route database: equal database (sha256) and markers per iteration; 56 min; 38.7 GB
 closure,ECO pass study,6.8,0,8.0,0,0,,,0.60,one pass of the new ECO stage on the closure run's routed database: 136 cells and 297 nets touched; route of those nets kept every other wire; 35 min; 39.6 GB
+rebuild,ECO,10.5,0,7.4,0,0,,,0.60,one pass: -10.06 ps setup and -31.12 ps hold before; 74 cells and 143 nets; route stopped once on DRT-1231 and ran again with that net ripped up (42.5 GB); accepted at the second check

@@ -173,7 +173,9 @@ studies for the floorplan and clock tree notes, not checks.
   Status).
 - The routers' memory is close to the machine's: the detailed route peaks
   at 38.7 GB and the ECO's route session, which holds no timing data, at
-  39.6 GB, both on 12 threads. Most of it builds up through the first
+  39.6 GB, both on 12 threads. The rebuild's ECO route that ran again after
+  a pin without access point peaked at 42.5 GB, over the 40 GB that the
+  stages are held to. Most of it builds up through the first
   iteration, which sweeps the whole die even when only the ECO's nets are
   routed; we have not traced it further.
 - A clean build of release 1.0 counted 46,367 router markers in the first
