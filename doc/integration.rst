@@ -334,58 +334,60 @@ no table, when a figure of the model differs from the database by more than
 model lets it arrive later for setup or earlier for hold, and an output when
 the model has it switch earlier at its latest or later at its earliest.
 ``tests/test_views_model.sh`` shows the check refusing five doctored figures.
-The table below is copied from the views of the closure run's final database
-(fourth ECO), which were written before the models carried the derates, and
-the next views renew it.
+The table below is copied from the ``pin_timing.rst`` that ``make views``
+wrote on the final database of release 1.0.1's clean build (release record
+"Release 1.0.1", section Views).
 
 ============  =========  ======  ==========================  ==========================
 interface     kind       corner  database (late, early)      model (late, early)
 ============  =========  ======  ==========================  ==========================
-pix_in        input      SS      960.7, 288.1                983.5, 255.7
-pix_in        input      TT      972.5, 238.3                988.9, 214.8
-pix_in        input      FF      974.2, 210.7                987.1, 192.0
-site_in       input      SS      922.8, 253.4                950.6, 216.7
-site_in       input      TT      952.3, 221.2                972.9, 194.5
-site_in       input      FF      964.0, 204.0                980.7, 182.6
-res_ready     input      SS      912.0, 293.6                940.5, 264.2
-res_ready     input      TT      919.1, 236.4                940.4, 214.8
-res_ready     input      FF      918.6, 206.5                936.2, 189.2
-ring_in       input      SS      9515.5, 19.5                9532.8, 0.1
-ring_in       input      TT      9580.8, 22.2                9594.4, 7.2
-ring_in       input      FF      9608.7, 29.0                9620.0, 16.4
-scan_in       input      SS      970.7, 341.1                994.7, 314.9
-scan_in       input      TT      954.5, 259.1                973.8, 237.9
-scan_in       input      FF      941.4, 220.9                957.7, 204.6
-scan_in15     input      SS      9675.4, 64.4                9691.5, 42.8
-scan_in15     input      TT      9696.3, 66.7                9709.3, 49.8
-scan_in15     input      FF      9710.1, 71.2                9721.4, 57.0
-pix_ready     output     SS      588.5, 498.4                602.0, 531.5
-pix_ready     output     TT      438.5, 377.0                447.2, 399.9
-pix_ready     output     FF      354.4, 308.4                360.5, 325.3
-site_ready    output     SS      561.9, 479.0                576.0, 515.2
-site_ready    output     TT      426.9, 366.7                436.2, 392.9
-site_ready    output     FF      351.6, 303.5                357.9, 323.7
-res_out       output     SS      573.1, 451.9                586.8, 485.6
-res_out       output     TT      431.8, 340.5                440.7, 364.2
-res_out       output     FF      353.2, 277.2                359.5, 294.9
-dbg_out       output     SS      605.6, 466.5                619.1, 497.5
-dbg_out       output     TT      452.8, 355.1                461.6, 377.5
-dbg_out       output     FF      367.1, 292.3                373.3, 309.4
-ring_out      output     SS      496.6, 323.1                499.3, 339.6
-ring_out      output     TT      368.5, 251.1                370.3, 263.6
-ring_out      output     FF      294.5, 207.5                295.8, 217.0
-scan_out      output     SS      751.1, 466.8                764.2, 504.2
-scan_out      output     TT      570.1, 349.3                579.5, 375.0
-scan_out      output     FF      465.6, 283.0                472.6, 302.2
-scan_out15    output     SS      374.0, 327.2                388.8, 349.2
-scan_out15    output     TT      282.3, 247.6                291.6, 263.5
-scan_out15    output     FF      230.2, 201.4                236.9, 213.6
+pix_in        input      SS      982.7, 295.5                982.3, 295.0
+pix_in        input      TT      988.4, 245.4                988.0, 245.0
+pix_in        input      FF      984.9, 219.4                984.6, 219.1
+site_in       input      SS      936.3, 259.3                935.9, 258.5
+site_in       input      TT      957.7, 222.9                957.3, 222.3
+site_in       input      FF      966.2, 206.1                965.9, 205.8
+res_ready     input      SS      918.2, 300.2                918.2, 299.7
+res_ready     input      TT      926.6, 242.0                926.6, 241.6
+res_ready     input      FF      927.1, 211.4                927.0, 211.2
+ring_in       input      SS      9521.5, 13.3                9521.5, 12.9
+ring_in       input      TT      9585.9, 20.0                9585.9, 19.7
+ring_in       input      FF      9611.4, 28.1                9611.4, 27.8
+scan_in       input      SS      965.9, 330.3                965.8, 329.9
+scan_in       input      TT      966.3, 250.4                966.1, 250.1
+scan_in       input      FF      949.2, 211.2                949.2, 211.0
+scan_in15     input      SS      9686.2, 72.1                9686.2, 71.6
+scan_in15     input      TT      9702.9, 66.8                9702.8, 66.5
+scan_in15     input      FF      9711.9, 68.1                9711.9, 67.9
+pix_ready     output     SS      588.7, 498.6                588.7, 498.6
+pix_ready     output     TT      439.1, 377.6                439.1, 377.6
+pix_ready     output     FF      355.0, 309.1                355.0, 309.1
+site_ready    output     SS      566.5, 483.5                566.5, 483.5
+site_ready    output     TT      431.5, 370.9                431.5, 370.9
+site_ready    output     FF      355.9, 307.4                355.9, 307.4
+res_out       output     SS      571.7, 453.1                571.7, 453.1
+res_out       output     TT      432.0, 342.6                432.0, 342.6
+res_out       output     FF      354.0, 279.7                354.0, 279.7
+dbg_out       output     SS      595.3, 461.8                595.3, 461.8
+dbg_out       output     TT      443.9, 350.2                443.9, 350.2
+dbg_out       output     FF      359.4, 286.7                359.4, 286.7
+ring_out      output     SS      507.0, 324.8                507.0, 324.8
+ring_out      output     TT      379.3, 251.9                379.3, 251.9
+ring_out      output     FF      305.8, 207.3                305.8, 207.3
+scan_out      output     SS      759.3, 484.2                759.3, 484.2
+scan_out      output     TT      576.5, 361.7                576.5, 361.7
+scan_out      output     FF      477.6, 292.4                477.6, 292.4
+scan_out15    output     SS      387.3, 338.6                387.3, 338.6
+scan_out15    output     TT      292.8, 256.7                292.8, 256.7
+scan_out15    output     FF      239.0, 208.4                239.0, 208.4
 ============  =========  ======  ==========================  ==========================
 
-With the derates carried, the models of that database agree with its own
-timing within 1 ps at every corner and interface. The inputs come out up to
-1 ps early for hold, because in the wrapper the BUFx2 drives the model's pin
-capacitance and in the database the extracted net.
+The models of that database agree with its own timing within 0.8 ps at
+every corner and interface, and the outputs exactly. The inputs come out up
+to 0.8 ps early for hold (``site_in`` at SS), because in the wrapper the
+BUFx2 drives the model's pin capacitance and in the database the extracted
+net. The models of the closure run's final database, written before they
+carried the derates, differed from its timing by up to 37 ps.
 
 Clocks must be propagated when the models are used. Each model carries the
 insertion delay of its clocks as clock-tree arcs on ``clk`` and
@@ -396,8 +398,8 @@ then reads 115 ps at SS in place of 589 ps).
 ``cdm_func.sdc`` and ``cdm_shift.sdc`` set the clocks propagated. They send
 every port budget from a virtual clock (``clk_registers``,
 ``ring_clk_registers``) whose latency is the block's mean clock arrival at
-its registers, from 246.6 ps (FF) to 388.9 ps (SS) on ``clk`` and from
-109.7 ps to 153.0 ps on ``ring_clk``. The budgets thus count from the same
+its registers, from 250.1 ps (FF) to 395.4 ps (SS) on ``clk`` and from
+109.2 ps to 151.8 ps on ``ring_clk`` in release 1.0.1's views. The budgets thus count from the same
 point as in the block's own constraints.
 
 Static drop

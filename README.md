@@ -84,11 +84,11 @@ copy. `scripts/check_copies.tcl` places eight copies from the views on the
 chip's bump grid and checks overlap, bumps, tracks and the ring chain;
 `tests/test_check_copies.sh` shows it failing on four broken plans.
 
-The committed views are still those of release 1.0's database, written
-before the models carried the derates, so `rebuilt` fails on any new build
-until they are renewed from it. They must be copied from the same
-`make views` that the sign-off run compares, because an extraction of our
-own and the sign-off's differ by about 2 ps.
+The committed views are those of release 1.0.1's clean build, copied from
+the `make views` of that build folder (release record "Release 1.0.1").
+They must be renewed from the same `make views` that the sign-off run
+compares, because an extraction of our own and the sign-off's differ by
+about 2 ps.
 
 ## Layout of the repository
 
