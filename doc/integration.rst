@@ -12,7 +12,8 @@ every copy the conditions below.
 The top level places the block from its hand-off views alone, which
 ``make views`` writes into the build folder's ``views/`` from the final
 database. Unless a figure says otherwise, the figures in these notes come
-from the final database of the closure run (die 300.672 x 241.38 um).
+from the final database of release 1.0.1's clean build (die 300.672 x
+241.38 um, the same as the closure run's).
 
 ===================  ============================================================
 file                 content
@@ -240,19 +241,19 @@ that overlap.
 
    make check-copies test-check-copies
 
-On the views of the closure run's final database every check passed. The
-worst hops were these (slack in ps, from the check's log in the final
-sign-off run):
+On the views of release 1.0.1 every check passed. The worst hops were
+these (slack in ps, from the check's log in release 1.0.1's recording run,
+release record "Release 1.0.1"):
 
 =============  ===========  =============  ============  ============
 hop            length (um)  setup at SS    hold at SS    hold at FF
 =============  ===========  =============  ============  ============
-within a row   83           9,007.6        406.3         242.6
-copy 3 to 4    1,634        7,393.5        1,951.9       1,307.3
+within a row   83           8,965.6        360.6         209.5
+copy 3 to 4    1,634        7,351.5        1,906.2       1,277.5
 =============  ===========  =============  ============  ============
 
 The clock ports of the copies are ideal and balanced in this check, so the
-hold slack of a hop within a row (243 ps at FF) is the skew of ``ring_clk``
+hold slack of a hop within a row (210 ps at FF) is the skew of ``ring_clk``
 that the top level may leave between neighbouring copies, late at the
 receiving copy. Setup leaves most of the 10 ns period to the wire.
 
@@ -468,15 +469,14 @@ So 76 mW of the total rest on that flat clock energy, while the flops and
 logic take 27 mW, half the estimate. Hold buffers cost 0.1 mW, so fewer
 of them change neither power nor drop. Gating each SRAM's clock with its
 enable would remove most of the 76 mW in a real memory, but the RTL is
-frozen and that change is not made. The closure run measured 135.0 mW, the
-figure of section Figures of one copy.
+frozen and that change is not made. The closure run and release 1.0.1
+measured 135.0 mW, the figure of section Figures of one copy.
 
 Figures of one copy
 -------------------
 
-The figures below come from the whole sign-off run of the closure run's
-final database (run record "Closure run", section Sign-off of the final
-database):
+The figures below come from the recording sign-off run of release 1.0.1
+(release record "Release 1.0.1", section Sign-off):
 the power check on the ``workload`` run at TT and the static drop at the
 bump feed points of section Supply bumps.
 
@@ -484,13 +484,13 @@ bump feed points of section Supply bumps.
 figure              one copy
 ==================  ====================================================
 power               135.0 mW (1.08 W for eight copies)
-static drop VDD     1.48% of the supply
-static drop VSS     1.39% of the supply
+static drop VDD     1.49% of the supply
+static drop VSS     1.41% of the supply
 ==================  ====================================================
 
 The drops of the levels add. If the chip holds the whole path from the
-board to the cells to the block's 3%, the block's own 1.48% leaves 1.52% of
-the supply to the bumps, the package and the board on VDD, and 1.61% on
+board to the cells to the block's 3%, the block's own 1.49% leaves 1.51% of
+the supply to the bumps, the package and the board on VDD, and 1.59% on
 VSS.
 
 The frozen database missed the drop limit (9.50% on VDD and 8.86% on VSS at
