@@ -400,8 +400,8 @@ then reads 115 ps at SS in place of 589 ps).
 every port budget from a virtual clock (``clk_registers``,
 ``ring_clk_registers``) whose latency is the block's mean clock arrival at
 its registers, from 250.1 ps (FF) to 395.4 ps (SS) on ``clk`` and from
-109.2 ps to 151.8 ps on ``ring_clk`` in release 1.0.1's views. The budgets thus count from the same
-point as in the block's own constraints.
+109.2 ps to 151.8 ps on ``ring_clk`` in release 1.0.1's views. The budgets
+thus count from the same point as in the block's own constraints.
 
 Static drop
 ===========

@@ -100,6 +100,20 @@ margins of the clock tree notes (section Margins) stand: repair to 10 ps
 and accept at 5 ps, which cover the flow's extraction against the
 sign-off's.
 
+Views
+=====
+
+``make views`` on the same build folder wrote the views in 19 min, one
+OpenROAD session a corner for the timing models. The LEF was equal to the
+committed one; the three Liberty files were renewed and committed in
+6d22ad3. ``pin_timing.rst`` put every interface of the models within
+0.8 ps of the block's own timing at SS, TT and FF (``site_in`` early at SS,
+0.8 ps optimistic for hold, the largest), and the outputs equal to it. The
+integration notes (section Timing model) carry that table. Mean clock
+arrival at the registers, which the views' SDC takes as the latency of the
+budgets' virtual clocks: ``clk`` 395.4 / 302.0 / 250.1 ps and
+``ring_clk`` 151.8 / 124.6 / 109.2 ps at SS / TT / FF.
+
 Sign-off
 ========
 
@@ -175,3 +189,35 @@ common part of the tree gives back 42 to 56 ps as reconvergence credit. The
 hold paths are scan shifts into the next flop's scan input (across lanes in
 the first) and the write data of a statistics SRAM.
 
+Release run
+-----------
+
+``signoff run signoff/cdm.toml --release -j 12`` on the checkout of the
+recorded commit 2185fb4, with no change in its tree, over the same build
+folder, ran from 00:43 to 01:12 UTC on 2026-12-24 and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cdm: 31 passed; not applicable: frozen, antenna, levels
+
+``lock`` found the limits, the testbench and its cases equal to the locked
+copy, and ``record`` found all 19 figures within their bounds of
+``runs/signoff.csv``. Its figures were those of the recording run to the
+last digit. The tag ``release-1.0.1`` names commit 2185fb4.
+
+Not checked
+===========
+
+* Antenna: the kit has no antenna rules (N/A).
+* DRC: the deck ran on 155 of the die's 775 windows, and 77,893 markers
+  lie in 15 rules that stock blocks break too, which the check does not
+  judge. The SRAMs are black boxes taken as their LEF pins.
+* The SRAMs are the kit's stub views, so their timing is typical only and
+  their power is the specification's figure and the stubs' clock-pin energy.
+* Three of 66,519 compare points of the ``rtl`` check rest on 20,000 random
+  cycles, not on a proof.
+* A second clean build was run only up to the global route; its detailed
+  route, ECO and sign-off were not run (README, section Open items).

@@ -30,3 +30,8 @@ rebuild,detailed route,,,,0,0,,157752,0.60,45863 markers after the first iterati
 closure,detailed route repeat,,,,0,0,,,0.60,second route of the closure run's global route database: equal database (sha256) and markers per iteration; 56 min; 38.7 GB
 closure,ECO pass study,6.8,0,8.0,0,0,,,0.60,one pass of the new ECO stage on the closure run's routed database: 136 cells and 297 nets touched; route of those nets kept every other wire; 35 min; 39.6 GB
 rebuild,ECO,10.5,0,7.4,0,0,,,0.60,one pass: -10.06 ps setup and -31.12 ps hold before; 74 cells and 143 nets; route stopped once on DRT-1231 and ran again with that net ripped up (42.5 GB); accepted at the second check
+release-1.0.1,clock tree,-5.4,-9,13.8,,,,,0.60,clean build; 218 lane pad buffers and 4445 hold buffers; equal database (sha256 f064a75d) in a second clean build folder and in the rebuild's two runs
+release-1.0.1,global route,-3.4,-4,14.4,0,,,,0.60,first route -59.2 ps setup and -6.9 ps hold; 320 hold buffers; equal database in a second clean build folder
+release-1.0.1,detailed route,,,,0,0,,,0.60,46514 markers after the first iteration and none after the eighth; 60 min on 12 threads; 39.4 GB
+release-1.0.1,ECO,9.8,0,7.3,0,0,,,0.60,one pass from +4.44 ps setup and -23.69 ps hold; 63 cells and 131 nets; route 32 min and 42.1 GB; a second route session gave an equal database (sha256 8d185b4a)
+release-1.0.1,sign-off,9.8,0,10.3,0,0,21850,157877,0.60,SIGNOFF_RECORD=1 make signoff on commit 6d22ad3: SIGNOFF PASS with 30 checks passed and the own checks 7 of 7

@@ -9,9 +9,9 @@ and the profiles of out-of-tolerance sites. It is a flat ASAP7 block on a
 1.125 GHz core clock with a 100 MHz configuration ring, and the chip places
 eight copies of it.
 
-![routed layout](runs/closure/routed.png)
+![routed layout](runs/release-1.0.1/routed.png)
 
-The picture is the final database of the closure run, with each unit's
+The picture is the final database of release 1.0.1, with each unit's
 flops in its own colour: the sixteen image banks form a ring with their
 pins turned inwards, the lanes (blue) fill the core, the crossbar (red) and
 the allocator (orange) sit in the middle of the ring with the banks' return
@@ -20,55 +20,63 @@ profile store (east) sit beside their ports.
 
 ## Targets and results
 
-The figures below are those of release 1.0, recorded on the closure run's
-final database (`runs/closure.rst`, fourth ECO), whose whole sign-off run,
-`make signoff` with both modes on commit 2f23f50, ended SIGNOFF PASS with
-the figures in `runs/signoff.csv`. A clean build of the same commit does
-not reproduce them (section Status).
+The figures below are those of release 1.0.1 (tag `release-1.0.1`),
+recorded by `SIGNOFF_RECORD=1 make signoff` on the clean build of its
+commit and written to `runs/signoff.csv` (release record
+`runs/release-1.0.1.rst`).
 
-| target (specification) | release 1.0 | check |
+| target (specification) | release 1.0.1 | check |
 |---|---|---|
 | site rate at least 80% of LANES/16 | 97.33% | `bench`, run `workload` |
 | bank read latency at most 6, equal at all 16 banks | 6, spread 0 | `bench`, run `latency` |
-| setup and hold at SS and FF with 5% OCV, both modes | setup +12.2 ps at SS, hold +8.0 ps at FF | `slack` |
-| slew at most 320 ps | worst 275.7 ps at SS | `electrical` |
-| static IR drop within 3% per rail | VDD 1.48%, VSS 1.39% | `ir` |
-| clock slew at most 60 ps at TT | 51.6 ps | `clocks` |
-| SLVT at most 32% of cells | 0.9% | final check of `make signoff` |
+| setup and hold at SS and FF with 5% OCV, both modes | setup +9.8 ps at SS, hold +10.3 ps at FF | `slack` |
+| slew at most 320 ps | worst 270.3 ps at SS | `electrical` |
+| static IR drop within 3% per rail | VDD 1.49%, VSS 1.41% | `ir` |
+| clock slew at most 60 ps at TT | 36.6 ps | `clocks` |
+| SLVT at most 32% of cells | 1.1% | final check of `make signoff` |
 | die area at most 72,577 um2, aspect 1.0 to 1.3 | 72,576 um2, 1.25 | goals |
 | start utilization 56% | 55.9% | floorplan check |
-| RTL coverage at least 90% lines and branches | pass | `coverage` |
+| RTL coverage at least 90% lines and branches | 100% lines, 99.6% branches | `coverage` |
 | mutants caught (85% of 30, 70% of 20 in control) | 29 of 30, 19 of 20 | `mutants` |
 | cells at most 300,000 after synthesis | 151,379 | `size` |
 | power (estimate: SRAM views are stubs) | 135.0 mW at TT on the workload, of which 107.8 mW SRAMs (integration notes, section Power) | `power` |
 
 ## Status
 
-Release 1.0 (commit 0692e2f, tag `release-1.0`) is **not reproducible**.
-It was signed off on a build folder carried through four ECO passes, and a
-clean build of its commit with an empty build folder missed setup by
-11.3 ps at SS (SIGNOFF FAIL on `slack`, `rebuilt` and `record`; hold was
-+7.7 ps and every other check passed). Release 1.0.1 replaces it. Its
-flow changes are in place and are recorded in `runs/rebuild.rst`:
+Release 1.0.1 (tag `release-1.0.1`) is signed off. One `make` from a clean
+checkout of commit e8091f7 and an empty build folder built every stage and
+the views in 3 h 21 min; commit 6d22ad3 adds the views and the integration
+notes' table that this build wrote, and `SIGNOFF_RECORD=1 make signoff` on
+it built nothing and ended SIGNOFF PASS (30 checks passed, the project's
+own six checks passed). The recorded commit is 2185fb4, and
+`signoff run --release` on it is in the release record.
 
-- Every stage up to the detailed route repeats bit for bit on this machine
-  at the pinned thread counts; the clock tree stage no longer runs the
-  mirroring pass, which broke ties differently from run to run.
+Release 1.0 (commit 0692e2f, tag `release-1.0`, kept) is **not
+reproducible** and 1.0.1 replaces it. It was signed off on a build folder
+carried through four ECO passes, and a clean build of its commit with an
+empty build folder missed setup by 11.3 ps at SS (SIGNOFF FAIL on `slack`,
+`rebuilt` and `record`; hold was +7.7 ps and every other check passed).
+The changes between the two are recorded in `runs/rebuild.rst`:
+
+- Every stage repeats bit for bit on this machine at the pinned thread
+  counts: a second clean build folder gave equal databases up to the global
+  route, the detailed route and the ECO's route repeated on equal inputs,
+  and the clock tree stage no longer runs the mirroring pass, which broke
+  ties differently from run to run.
 - Each lane clock branch is padded to within 25 ps of its latest leaf at SS
   (77 ps in `lane[5]` before), and the tree stage's leaf split moves both
   buffers.
 - The ECO works in passes that extract, repair and route only the touched
   nets in sessions of their own, and ends when the extracted timing of the
   routed result holds its acceptance margins (clock tree notes, section
-  Margins).
+  Margins). In release 1.0.1 one pass took setup from +4.4 to +9.8 ps and
+  hold from -23.7 to +7.3 ps, and the sign-off read the same +9.8 ps.
 - The Liberty models carry the block's derates and must agree with its own
   timing within 5 ps, never optimistic by more than 2 ps
-  (`make views` fails otherwise).
+  (`make views` fails otherwise); release 1.0.1's agree within 0.8 ps.
 
-Release 1.0.1 itself, one `make signoff` from a clean checkout and an empty
-build folder, its recording run and its release run, has not been run yet,
-so nothing after release 1.0 is signed off. The RTL is frozen at commit
-8071f69 (specification, section RTL freeze and outline).
+The RTL is frozen at commit 8071f69 (specification, section RTL freeze and
+outline); the measurement unit's multiply-sum path was not changed.
 
 ## Hand-off views
 
@@ -114,8 +122,8 @@ The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout
 and Python 3 with pytest. The ASAP7 platform is read where it lies under
 `$FLOW_HOME/platforms/asap7`. The detailed route of the whole block peaks
-at 38.5 GB with 12 threads, and the ECO stage, which routes the block
-again, at 44.3 GB, within a machine of 48 GB.
+at 39.4 GB with 12 threads, and the ECO stage's route of the touched nets
+at 42.1 GB (release 1.0.1's build), within a machine of 48 GB.
 
 ## Test command
 
@@ -166,18 +174,22 @@ power grid database, at the bump pitch and pad that the integration notes
 derive. `scripts/ir_levels.py` splits the static drop by grid level and
 `scripts/clock_skew.tcl` measures the register-to-register skew; both are
 studies for the floorplan and clock tree notes, not checks.
+`scripts/path_excerpt.py` turns a path report of the sign-off run into the
+table of worst paths in a run record; it is not a check either.
 
 ## Open items
 
-- Release 1.0.1 has not been built, recorded or released yet (section
-  Status).
-- The routers' memory is close to the machine's: the detailed route peaks
-  at 38.7 GB and the ECO's route session, which holds no timing data, at
-  39.6 GB, both on 12 threads. The rebuild's ECO route that ran again after
-  a pin without access point peaked at 42.5 GB, over the 40 GB that the
-  stages are held to. Most of it builds up through the first
+- The routers' memory is close to the machine's and the ECO's route is over
+  the 40 GB that the stages are held to: in release 1.0.1's build the
+  detailed route peaked at 39.4 GB and the ECO's route session, which holds
+  no timing data, at 42.1 GB, both on 12 threads (GNU time's peak resident
+  size, 10^6 kB to the GB). Most of it builds up through the first
   iteration, which sweeps the whole die even when only the ECO's nets are
   routed; we have not traced it further.
+- A second clean build of the release commit was run only up to the global
+  route (equal databases), and its detailed route, ECO and sign-off were
+  not; the later stages were each repeated on equal inputs instead
+  (release record, section Stage reruns).
 - A clean build of release 1.0 counted 46,367 router markers in the first
   iteration where the closure run had 46,548, from what its figures show to
   be an equal input. Two routes here are equal bit for bit, and the cause
