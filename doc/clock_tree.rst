@@ -23,7 +23,9 @@ ring registers      89                               ``ring_clk``
 
 The lane registers include the measurement pipeline. The flops that form a
 lane's enable are free registers, because the enable must reach the gate
-before the lane's clock runs.
+before the lane's clock runs. The reset term of each gate's enable comes
+from the lane's own copy of the core reset, the register that also resets
+the lane.
 
 Building the tree
 =================
@@ -301,17 +303,17 @@ early loses that skew from its setup time, against about 820 ps of usable
 cycle. We therefore hold the tree to these figures, at SS on the clock tree
 database:
 
-==========================================  ==========  ============================
-figure                                      budget      reason
-==========================================  ==========  ============================
-arrival spread over all registers           80 ps       under 10% of the cycle
-pairs, 1st and 99th percentile              -35, +60 ps about 5,500 pairs need hold
-                                                        work, most behind logic
-SRAM clock pins against the free flops      40 ps       SRAM inputs need no buffers
-spread within each lane branch              30 ps       the lane's pipeline paths
-                                                        stay inside its branch
-scan hops between clock leaves              2,000       one hop a leaf at most
-==========================================  ==========  ============================
+==========================================  ============  ============================
+figure                                      budget        reason
+==========================================  ============  ============================
+arrival spread over all registers           80 ps         under 10% of the cycle
+pairs, 1st and 99th percentile              -35, +60 ps   about 5,500 pairs need hold
+                                                          work, most behind logic
+SRAM clock pins against the free flops      40 ps         SRAM inputs need no buffers
+spread within each lane branch              30 ps         the lane's pipeline paths
+                                                          stay inside its branch
+scan hops between clock leaves              2,000         one hop a leaf at most
+==========================================  ============  ============================
 
 The lane budget has a row of its own because the critical paths of the
 block run inside one lane, through its measurement unit, and never leave
@@ -336,13 +338,5 @@ libraries only.
 Open points
 ===========
 
-The figures below come from the clock tree trial, whose run record gives
-the rest.
-
-* The lane gates' enables include the core reset, which comes from a single
-  flop (``u_core_reset.stage[1]``). That path crossed the die through six
-  buffers and missed setup at SS by up to 155 ps, in the 500 ps that the
-  early gate clock leaves it. A registered copy of the reset term next to
-  each gate would shorten it.
-* The clock-pin slew at the typical corner and the skew of the port
-  registers are judged by sign-off only on the final layout.
+The clock-pin slew at the typical corner and the skew of the port
+registers are judged by sign-off only on the final layout.

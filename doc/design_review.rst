@@ -15,7 +15,7 @@ Findings of the first review
 item  severity  failing case                                         fix                                                  covered by
 ====  ========  ===================================================  ===================================================  ===========================================
 R1    high      Two profile buffers held for 16 fetch, 6 latency,    Min and max are kept while the buffer fills, the     Model site rate (runs/model-site-rate),
-                16 measurement and 2 retire cycles give 2 sites per  measurement ends 9 cycles after the last word,      ``conflict_free``, ``workload`` figure
+                16 measurement and 2 retire cycles give 2 sites per  measurement ends 9 cycles after the last word,       ``conflict_free``, ``workload`` figure
                 40 cycles per lane, 80% of LANES/16 before any       the lane applies scale and tolerance itself and      ``site_rate_pct``
                 conflict.                                            frees the buffer at once.
 R2    high      A registered ``res_ready`` loses a result when       ``res_ready`` is the one unregistered input and      ``backpressure``
@@ -51,12 +51,13 @@ S2    high      A map clear during traffic is undone by an update    A clear wai
                 that read its entry before the sweep and writes it   entry has written it, and takes no result until the
                 after.                                               sweep ends.
 S3    high      An asynchronously asserted reset reaches thousands   The synchronizer output passes two ordinary flops    timing run (reset paths timed as data),
-                of synchronous-reset flops at untimed moments, so a  and a copy register for each unit, bank and lane,   ``reset_core``, four-state check
+                of synchronous-reset flops at untimed moments, so a  and a copy register for each unit, bank and lane,    ``reset_core``, four-state check
                 result port can show a half-reset word.              and only the copies reset the logic, so assertion
                                                                      is timed like release.
 S4    high      A lane that frees an out-of-tolerance buffer         Every out-of-tolerance site holds its buffer until   ``overflow``
                 because the store looked full, or keeps one that is  it retires, and the collector alone decides to copy
-                never copied, deadlocks or copies the wrong samples. or skip, and releases it in both cases.
+                never copied, deadlocks or copies the wrong          or skip, and releases it in both cases.
+                samples.
 ====  ========  ===================================================  ===================================================  ===========================================
 
 Checked and found within budget

@@ -54,20 +54,24 @@ Streams
 =======
 
 A transfer happens at a rising edge of ``clk`` where valid and ready are
-both high. ``pix_ready`` and ``site_ready`` come from flops, so a sender may
-see ready one cycle late, and each input has a skid buffer that takes the
-beat in flight. A sender may hold valid low at any time, and the ingest and
-loader take one transfer per cycle when they have room.
+both high. ``pix_ready`` and ``site_ready`` come from flops and do not depend
+on valid in the same cycle. A sender may hold valid low at any time, and the
+ingest and loader take one transfer per cycle when they have room.
 
 ``res_valid`` stays high and ``res_data`` stable until ``res_ready`` is high
 at an edge. The result output register loads the next result at that edge,
 so the port can deliver one result per cycle.
 
-While the core reset is asserted, and until its synchronized release has
-passed the two reset flops, ``pix_ready``, ``site_ready`` and ``res_valid``
-are low. After a core reset both senders must start with the first beat and
-the first descriptor of a tile, and with the same tile number on both
-streams. Transfers may start in the first cycle in which ready is high.
+``pix_ready``, ``site_ready`` and ``res_valid`` are low from the fifth
+rising edge of ``clk`` after ``rst_n`` falls until the synchronized release
+has passed the reset flops. Transfers can still take place at the first
+four edges. Beats and descriptors taken there are dropped with the tile in
+progress, and results delivered there are valid. At power-up these outputs
+are unknown until that fifth edge.
+
+After a core reset both senders must start with the first beat and the
+first descriptor of a tile, and with the same tile number on both streams.
+Transfers may start in the first cycle in which ready is high.
 
 Ring
 ====
@@ -90,7 +94,8 @@ in the slices, and the old frames come out at the far end, bit 0 first, one
 cycle of delay per slice behind the strobe. When the strobe falls each slice
 executes its frame. The host waits at least 8 ``ring_clk`` cycles after the
 last strobe cycle before it shifts again, and the frames that come out then
-carry the answers.
+carry the answers. After ``ring_rst_n`` rises, the host waits at least 8
+``ring_clk`` cycles before the first strobe cycle.
 
 A write sets the register and the done flag. A read places the value in the
 data field and sets the done flag. A frame comes back unchanged, with done
@@ -108,7 +113,9 @@ address        name      access   content                                       
 =============  ========  =======  =====================================================  ========
 0x000          THRESH    RW       7:0 threshold fraction ``f`` (``f``/256)               0x80
 0x001          SCALE     RW       15:0 pixel scale, unsigned 8.8                         0x0100
-0x002          TRACE     RW       2:0 traced lane for the debug ports                    0
+0x002          TRACE     RW       2:0 traced lane for the debug ports. Values 6 and 7    0
+                                  (at or above ``LANES``) trace no lane, and the four
+                                  debug outputs stay low.
 0x003          STATUS    R, W1C   0 pixel error, 1 site error, 2 clear in progress,      0
                                   14:8 profile count, 23:16 tile count
 0x004          CLEAR     W        any write starts a map clear, reads as 0               0
@@ -122,28 +129,37 @@ address        name      access   content                                       
 Register bits that are not listed read as 0 and ignore writes. Writes to
 read-only addresses and reads of unlisted addresses complete with done and
 have no effect (reads return 0). Writing 1 to STATUS bit 0 or 1 clears that
-sticky bit. The tile count in STATUS is the number of tile pairs taken since
-the core reset, modulo 256.
+sticky bit. The tile count in STATUS is the number of tile pairs since the
+core reset, modulo 256. It advances when the dispatcher starts or drops pair
+``n``. That is after both pixel tile ``n`` and list ``n`` have ended, and can
+be later while the previous pair is still being handed out.
 
 Reading word 0 of a map entry or a profile entry reads the SRAM and latches
-the whole entry. Words 1 to 3 of a map entry and 1 to 7 of a profile entry
-come from that latch, so the host reads word 0 first.
+the whole entry. Map readback and profile readback have a latch each, and
+the profile latch serves both images, so words 1 to 7 come from the entry
+and image whose word 0 was read last. Words 1 to 3 of a map entry come from
+the map latch. The host therefore reads word 0 first. For example, after a
+read of word 0 of reference entry 5 (address 0x628), a read of word 2 of
+captured entry 5 (address 0x42A) returns word 2 of the reference entry.
 
 Where requests meet
 ===================
 
-=====================================================  ==================================================================
-requests                                               outcome
-=====================================================  ==================================================================
-image write and lane read at one bank                  the write goes first, the read is granted in a later cycle
-two lanes needing one bank                             one is granted by the rotating diagonal order, the order is free
-two statistics updates to one entry back to back       both count, the second reads the first's update (forwarding)
-map readback and live results                          the readback shows the entry after some whole number of results
-map clear and live results                             the clear falls between two retirements, see the specification
-map read during a clear                                returns with done clear
-profile readback and a profile commit                  both complete, the readback one cycle later
-65th out-of-tolerance site since a clear               retires with ``profile_stored`` clear, no profile is written
-ring command to a core in reset                        not executed, passes with done clear
-pixel tile or site list that ends badly                the pair with that tile number is dropped, later tiles are paired as normal
-write of THRESH or SCALE during traffic                sites measured after the write may use either value, the order is free
-=====================================================  ==================================================================
+============================================================  ==================================================================
+requests                                                      outcome
+============================================================  ==================================================================
+image write and lane read at one bank                         the write goes first, the read is granted in a later cycle
+two lanes needing one bank                                    one is granted by the rotating diagonal order, the order is free
+two statistics updates to one entry back to back              both count, the second reads the first's update (forwarding)
+map readback and live results                                 the readback shows the entry after some whole number of results
+map clear and live results                                    the clear falls between two retirements (specification, section Statistics)
+map read during a clear                                       returns with done clear
+profile readback and a profile commit                         both complete, the readback one cycle later
+65th out-of-tolerance site since a clear                      retires with ``profile_stored`` clear, no profile is written
+ring command to a core in reset                               not executed, passes with done clear
+pixel tile or site list that ends badly                       the pair with that tile number is dropped, later tiles are paired as normal
+write of THRESH or SCALE during traffic                       each site uses the old or the new value of each register, and every
+                                                              site of a tile whose pixels and list both end after the write's
+                                                              answer uses the new values
+write of 1 to STATUS bit 0 or 1 in the cycle of a new error   the error has priority, the bit stays set
+============================================================  ==================================================================

@@ -28,11 +28,18 @@ result into the collector's reorder buffer. The collector retires results
 in tag order to the result port and the statistics unit, and copies the
 profiles of out-of-tolerance sites into the profile store.
 
-With no bank conflicts a lane measures one site every 16 cycles, so
-``LANES`` lanes give ``LANES``/16 sites per cycle (0.375 at 6 lanes, 422
-Msites/s). A tile of 512 sites then takes about 1365 cycles, longer than
-its 1024 pixel beats, so at full pixel rate the pixel sender is held back
-and every lane stays busy.
+With no bank conflicts and every site within tolerance a lane measures one
+site every 16 cycles, so ``LANES`` lanes give ``LANES``/16 sites per cycle
+(0.375 at 6 lanes, 422 Msites/s). A tile of 512 sites then takes about 1365
+cycles, longer than its 1024 pixel beats, so at full pixel rate the pixel
+sender is held back and every lane stays busy. An out-of-tolerance site
+keeps its lane's buffer until it retires, or until its profile copy ends,
+and no result retires during a profile copy. The rate therefore falls as
+the share of such sites grows.
+
+The block must sustain at least 80% of ``LANES``/16 on the testbench
+workload (case ``workload``), in which 48 of the 4096 sites (1.2%, 6 in
+every tile of 512) are out of tolerance.
 
 Units
 =====
@@ -141,9 +148,9 @@ bits       field           meaning
 63:62      reserved        0
 =========  ==============  ===================================================
 
-A site with ``no_edge`` or ``window_error`` reports ``cd = 0``,
-``bias = 0`` and ``out_of_tol = 0``, and does not update the maps. Every
-other site is a measured site.
+A window-error site has ``no_edge`` clear. A site with ``no_edge`` or
+``window_error`` reports ``cd = 0``, ``bias = 0`` and ``out_of_tol = 0``,
+and does not update the maps. Every other site is a measured site.
 
 Map entry
 ---------
@@ -448,8 +455,10 @@ Profile store
 
 The staging register collects 8 words and the commit writes both SRAMs at
 the entry given by the count, which then advances up to 64. A readback of
-word 0 of an entry reads that SRAM and latches its 256 bits. Words 1 to 7
-come from the latch. A readback waits one cycle when it meets a commit.
+word 0 of an entry reads that SRAM and latches its 256 bits in the one
+readback latch that both images share, and words 1 to 7 come from that
+latch (interface, section Registers). A readback waits one cycle when it
+meets a commit.
 
 Configuration ring
 ==================
@@ -507,10 +516,11 @@ kit's scan flop has no asynchronous reset.
 
 A core reset alone clears all core state and the configuration registers,
 drops any tile in progress, and holds ``pix_ready``, ``site_ready`` and
-``res_valid`` low. Both senders must restart at the first beat and first
-descriptor of a tile afterwards, and with the same tile on both streams.
-The ring keeps shifting through the slice, and a command to it passes with
-done clear.
+``res_valid`` low from the fifth rising edge of ``clk`` after ``rst_n``
+falls (interface, section Streams). Both senders must restart at the first
+beat and first descriptor of a tile afterwards, and with the same tile on
+both streams. The ring keeps shifting through the slice, and a command to
+it passes with done clear.
 
 A ring reset alone clears the frame and the ring side of the handshake. The
 core completes a command that it had already taken, and its answer is

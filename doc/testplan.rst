@@ -20,12 +20,15 @@ starts with both resets asserted and releases them at odd moments. The scan
 inputs and ``test_mode`` are held at 0.
 
 A reset pin reaches the logic through the two synchronizer flops and the
-two reset flops of its domain, so we take a domain to be out of reset from
-the fifth rising edge after the pin rises. The ring host starts its first
-frame after a ring reset on that edge. In the core domain each unit's reset
-copy adds a flop, so the output flops take a core reset on the fourth edge
-after ``rst_n`` falls, and the port checks during a core reset begin on the
-fifth.
+two reset flops of its domain, so we take the ring domain to be out of
+reset from the fifth rising edge after ``ring_rst_n`` rises. The ring host
+starts its first frame after a ring reset on that edge. That is earlier
+than the interface asks of a host (interface, section Ring), but the bench
+holds a single block, and in simulation its synchronizer always takes the
+release at the first edge. In the core domain each unit's reset copy adds a
+flop, so the output flops take a core reset on the fourth rising edge of
+``clk`` after ``rst_n`` falls, and the port checks during a core reset
+begin on the fifth.
 
 Checks in every run
 ===================
@@ -133,9 +136,8 @@ about 85 in either run). With the profile store full, the results of a
 repeated tile equal those of tile 0 in ``res.hex`` with the tile number of
 the repeat and ``profile_stored`` clear.
 
-A TRACE value at or above LANES selects no lane. The specification
-only says that the traced lane drives the debug ports, and we take it that
-with no lane traced all four of them stay at 0.
+A TRACE value at or above LANES selects no lane, and all four debug
+outputs stay at 0 (interface, section Registers).
 
 The ``clear`` run takes the results received when the strobe of the CLEAR
 frame falls as the earliest possible boundary and those received when
@@ -171,15 +173,14 @@ tile, the site sender a list of three descriptors (two sites and a window
 error), and the ring host writes TRACE to 1 and shifts a null frame for
 the answer.
 
-A core output flop takes its reset at the third rising edge of ``clk``
-after ``rst_n`` falls, so from the fourth rising edge on ``pix_ready``,
-``site_ready``, ``res_valid``, ``dbg_grant``, ``dbg_return`` and
-``scan_out`` must be 0 or 1 at every rising edge. The same rule holds for
-``ring_dout`` and ``ring_stb_out`` on ``ring_clk`` after ``ring_rst_n``
-falls. ``res_data``, ``dbg_bank`` and ``dbg_return_bank`` must be known at
-every rising edge where ``res_valid``, ``dbg_grant`` or ``dbg_return`` is
-high. The SRAM models return an unknown word after a cycle without chip
-enable, as the kit's views do.
+From the fifth rising edge of ``clk`` after ``rst_n`` falls (section Clocks
+and resets), ``pix_ready``, ``site_ready``, ``res_valid``, ``dbg_grant``,
+``dbg_return`` and ``scan_out`` must be 0 or 1 at every rising edge. The
+same rule holds for ``ring_dout`` and ``ring_stb_out`` on ``ring_clk``
+after ``ring_rst_n`` falls. ``res_data``, ``dbg_bank`` and
+``dbg_return_bank`` must be known at every rising edge where ``res_valid``,
+``dbg_grant`` or ``dbg_return`` is high. The SRAM models return an unknown
+word after a cycle without chip enable, as the kit's views do.
 
 Icarus does not accept some constructs of the RTL, among them variable
 selects into multi-dimensional packed arrays, a part-select of a
