@@ -138,10 +138,9 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish
 signoff: $(BUILD)/6_final.gds
 	CDM_BUILD=$(BUILD) scripts/signoff.sh
 
-# CI stops after global placement. The floorplan check covers the macros, the
-# power stage every supply pin, and the global placement part reads the
-# constraints strictly and stops on an unconstrained endpoint.
-ci-flow: $(LOGS)/check_floorplan.ok $(LOGS)/check_global.ok
+# CI's flow runs through the scan stage, with the floorplan check at the
+# floorplan, global and scan levels.
+ci-flow: $(LOGS)/check_floorplan.ok $(LOGS)/check_global.ok $(LOGS)/check_scan.ok
 
 $(STAMPS)/check_global: scripts/check_floorplan.tcl $(SETTINGS) $(BUILD)/4_1_global.odb FORCE ; @$(STAMP)
 
@@ -160,7 +159,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
 	PICTURE_ODB=$(BUILD)/$(PICTURE_STAGE).odb PICTURE_OUTLINES=$(BUILD)/$(PICTURE_STAGE).outlines $(RUN_OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	klayout -zz -r flow/picture.py -rd outlines=$(BUILD)/$(PICTURE_STAGE).outlines -rd image=runs/$(RUN)/$(PICTURE_NAME).png
 
-test: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb
+test: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/5_scan.odb
 	tests/test_check_floorplan.sh
 	tests/test_flow_checks.sh
 

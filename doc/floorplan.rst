@@ -287,7 +287,7 @@ Every timing stage works at SS with the functional constraints. The clock
 tree stage can source the constraints again after ``set ::clock_tree_built 1``
 with no other change.
 
-Placement runs in two parts, so that CI can stop after global placement.
+Placement runs in two parts, and CI's early sign-off reads the first.
 ``CDM_PLACE_PART=global`` writes ``4_1_global.odb`` and ``CDM_PLACE_PART=detail``
 continues from it. Timing-driven global placement takes most of an hour at
 this size, almost all of it in two rebuffering passes over every pin.
@@ -299,21 +299,37 @@ new text, so scripts must not be changed under a running flow.
 Checks
 ======
 
-``scripts/check_floorplan.tcl`` holds a database to the flow settings at three
-levels. At every level it checks the macro groups and counts, that each macro
-is fixed inside the core with its halo and a row boundary, that no macro or
-row enters another macro's halo, the bank orientations and pair channels, the
-utilization window (0.45 to 0.70), the core aspect (1.0 to 1.3), the pin
-edges, layers and ring ends, and the routing layers. After placement it adds
-that every cell is placed outside the halos and that the supply pins are on
-M9. After scan it follows every chain from ``scan_in[i]`` to ``scan_out[i]``
-and checks that every scan flop is in exactly one chain, that each chain has
-one clock (``ring_clk`` for chain 15), that no chain ends on a synchronizer's
-first stage, and that every scan flop and clock gate has SE on ``scan_en``.
-``tests/test_check_floorplan.sh`` runs it on broken copies of the settings in
-``tests/cases/flow`` and expects each to fail.
+``scripts/check_floorplan.tcl`` holds a database to the flow settings at four
+levels (floorplan, global, scan and final), and the chain settings to the
+specification's plan (section Scan and clock gating). At every level it
+checks the macro groups and counts, that each macro is fixed inside the core
+with its halo and a row boundary, that no macro or row enters another macro's
+halo, the bank orientations and pair channels, the core aspect (1.0 to 1.3),
+the pin edges, layers and ring ends, and the routing layers. It also checks
+that the settings give 16 chains with the ring flops on chain 15 and that the
+block has a ``scan_in`` and ``scan_out`` pair for each chain. The floorplan
+level holds the start utilization (0.56), and the later levels the
+utilization window (0.45 to 0.70). After global placement it adds that every
+cell is placed and that the supply pins are on M9. Cells may still lie over
+a halo there, because the detailed placer moves them out, so only the scan
+level requires every cell to be clear of the halos. After scan it also
+follows every chain from ``scan_in[i]`` to ``scan_out[i]`` and checks that
+every scan flop is in exactly one chain, that each chain has one clock
+(``ring_clk`` for chain 15), that no chain ends on a synchronizer's first
+stage, and that every scan flop and clock gate has SE on ``scan_en``. The
+final level adds the SLVT share.
 
-``make ci-flow`` runs synthesis, the floorplan with its check, the power grid
-and global placement. It stops on an SDC query that matches nothing, an
-unconstrained endpoint or unclocked register, a floorplan check failure or an
-unconnected supply pin.
+``tests/test_check_floorplan.sh`` runs the check at the floorplan level on
+the floorplan database and at the scan level on the scan database, with the
+flow settings and with broken copies of them in ``tests/cases/flow`` (pin
+sides, halo, bank orientation, start utilization, ring chain, chain count).
+It also moves the last ring flop to the head of chain 0 with
+``tests/cases/flow/scan_mixed_clocks.tcl`` and checks the result at the scan
+level. Every broken input must fail with its own complaint.
+
+``make ci-flow`` runs synthesis, the floorplan, the power grid, placement
+and scan, with the check at the floorplan, global and scan levels. It stops
+on an SDC query that matches nothing, an unconstrained endpoint or unclocked
+register, a check failure or an unconnected supply pin. CI runs it without
+the timing-driven passes of global placement (``CDM_GPL_TIMING=0``), and
+then the failing cases above.

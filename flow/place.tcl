@@ -1,8 +1,8 @@
 # Placement of cdm: timing-driven global placement, electrical repair, legalization
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-# CI stops after global placement, so the stage runs in two parts, each with
-# its own checkpoint. CDM_PLACE_PART picks one; without it both run.
+# The stage runs in two parts, each with its own checkpoint, and CI's early
+# sign-off reads the first. CDM_PLACE_PART picks one; without it both run.
 set part [expr {[info exists ::env(CDM_PLACE_PART)] ? $::env(CDM_PLACE_PART) : "all"}]
 set reports $build/reports
 file mkdir $reports

@@ -323,6 +323,29 @@ if {[$block getMaxRoutingLayer] <= 0} {
   }
 }
 
+# scan plan
+# The chain settings are held to the specification's plan here at every level,
+# because the chain check below only compares the database with the settings.
+set planned_chains 16
+set planned_ring_chain 15
+set scan_ports 0
+while {[$block findBTerm "scan_in\[$scan_ports\]"] ne "NULL" && [$block findBTerm "scan_out\[$scan_ports\]"] ne "NULL"} {
+  incr scan_ports
+}
+set scan_plan_failures $failures
+if {$scan_chains != $planned_chains} {
+  fail "scan_chains is $scan_chains, planned $planned_chains"
+}
+if {$scan_ports != $planned_chains} {
+  fail "$scan_ports scan port pairs, planned $planned_chains"
+}
+if {$ring_chain != $planned_ring_chain} {
+  fail "ring_chain is $ring_chain, planned $planned_ring_chain"
+}
+if {$failures == $scan_plan_failures} {
+  pass "$scan_chains scan chains with their ports, ring flops on chain $ring_chain"
+}
+
 if {$level in {global scan}} {
   # placed cells
   set unplaced 0

@@ -21,6 +21,17 @@ step() {
   fi
 }
 
+# The flow runs beside the function checks, because each takes several
+# minutes and together they use about 12 of the machine's cores.
+make ci-flow BUILD=build/ci/cdm CDM_GPL_TIMING=0 > build/ci/flow_make.log 2>&1 &
+flow_job=$!
+flow_result() {
+  wait "$flow_job"
+  result=$?
+  cat build/ci/flow_make.log
+  return $result
+}
+
 # model and vectors
 step model python3 -m pytest -q tests/test_model.py
 step feed_points python3 -m pytest -q tests/test_feed_points.py
@@ -30,8 +41,8 @@ step function signoff run signoff/cdm.toml --only lock,design,bench,coverage,mut
 step four_state scripts/four_state_check.sh
 step four_state_fails tests/test_four_state_check.sh
 
-# flow through global placement, then the early sign-off on that database
-step flow make ci-flow BUILD=build/ci/cdm CDM_GPL_TIMING=0
+# flow through scan, then the early sign-off on the global placement
+step flow flow_result
 step early signoff run signoff/cdm.toml --early build/ci/cdm/4_1_global.odb --out build/signoff/ci_early
 step floorplan_check_fails env CDM_BUILD=build/ci/cdm tests/test_check_floorplan.sh
 step flow_checks_fail env CDM_BUILD=build/ci/cdm tests/test_flow_checks.sh

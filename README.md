@@ -131,11 +131,11 @@ at 42.1 GB (release 1.0.1's build), within a machine of 48 GB.
 
 This runs the model tests and the feed point tests, `signoff run
 signoff/cdm.toml --only lock,design,bench,coverage,mutants`, the four-state
-reset check and its failing case, the flow through global placement
-(failing on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, and the floorplan check with its failing cases. `.ci/run`
-installs pytest if it is missing and calls it.
+reset check and its failing case, the flow through the scan stage with the
+floorplan and scan check at three levels, `signoff run --early` on the
+global placement, the floorplan check's failing cases (floorplan notes,
+section Checks) and those of the flow's constraint and supply checks.
+`.ci/run` installs pytest if it is missing and calls it.
 
 ## Building and sign-off
 
@@ -160,8 +160,8 @@ the project's own checks on the same build:
 |---|---|---|
 | scan shift | `scripts/scan_shift_check.sh` | every one of the 16 chains of the final netlist shifts a pattern end to end (Icarus, kit cell models) |
 | four-state | `scripts/four_state_check.sh` | no control output is unknown after reset (Icarus) |
-| floorplan | `scripts/check_floorplan.tcl` | start utilization, aspect, macros, pins and keep-outs of the floorplan |
-| final | `scripts/check_floorplan.tcl` | SLVT share at most 32% of cells, routing layers, supplies of the final database |
+| floorplan | `scripts/check_floorplan.tcl` | start utilization, aspect, macros, pins, keep-outs and chain settings of the floorplan |
+| final | `scripts/check_floorplan.tcl` | SLVT share at most 32% of cells, macros, pins, routing layers and chain settings of the final database |
 | copies | `scripts/check_copies.tcl` | eight copies from the views on the bump grid: no overlap, supply pins under their own bumps, pins on tracks, ring chain in budget |
 | timing model | `tests/test_views_model.sh` | the views' table check accepts the build's model figures and refuses five doctored ones (optimistic or over 5 ps apart) |
 
