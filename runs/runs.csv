@@ -35,3 +35,4 @@ release-1.0.1,global route,-3.4,-4,14.4,0,,,,0.60,first route -59.2 ps setup and
 release-1.0.1,detailed route,,,,0,0,,,0.60,46514 markers after the first iteration and none after the eighth; 60 min on 12 threads; 39.4 GB
 release-1.0.1,ECO,9.8,0,7.3,0,0,,,0.60,one pass from +4.44 ps setup and -23.69 ps hold; 63 cells and 131 nets; route 32 min and 42.1 GB; a second route session gave an equal database (sha256 8d185b4a)
 release-1.0.1,sign-off,9.8,0,10.3,0,0,21850,157877,0.60,SIGNOFF_RECORD=1 make signoff on commit 6d22ad3: SIGNOFF PASS with 30 checks passed and the own checks 7 of 7
+ci-chains,scan,,,,,,,,0.59,"CI flow on a clean clone of commit eaa734c, global placement without its timing-driven passes; floorplan check passed at the floorplan, global and scan levels; all of CI 1122 s"
